@@ -1,0 +1,171 @@
+============================
+flycatcher-mus design review
+============================
+
+The plan of the engine was reviewed against the requirements before design
+work began, by working concrete cases through it. The table keeps every fault
+that was shown with its failing case. DR-01 to DR-10 are the findings of that
+review, and DR-11 to DR-15 are cases found later that also held for the plan.
+Each fix stands in "flycatcher-mus specification" or "flycatcher-mus
+interface".
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-01
+     - A first CSI write kept the PF average read back from the macro, which
+       holds power-up contents. User 37 of subband 2 then had a base metric
+       near -12.4 where a user with the same rate had +3.3, and zero-rate
+       feedback only decayed the bad value slowly. Gate and four-state
+       simulation could not match the model.
+     - serious
+     - A CSI write to an entry whose valid bit is clear writes ``AVG_INIT``
+       as the average. Feedback to such an entry is accepted and dropped.
+     - gate simulation from random and all-ones macro contents, runs
+       ``reset_core`` and ``corner``
+   * - DR-02
+     - With both resets asserted the divider stopped ``axi_clk``, so the AXI
+       registers, reset synchronously, kept ``s_axi_bvalid`` and
+       ``s_axi_arready`` high, and releasing ``axi_rst_n`` first never
+       released its synchronizer on the stopped clock.
+     - serious
+     - The divider hold takes ``axi_rst_n`` through its own synchronizer on
+       ``clk``, so either release restarts it. The AXI reset stays asserted
+       through the first edges after the restart. Valid and ready outputs are
+       gated by the asynchronously asserted reset.
+     - runs ``reset_both`` with each release order, four-state simulation
+   * - DR-03
+     - Layer 0 ignored eligibility. With CSI written only for users 0 to 9 of
+       subband 0, subband 1 picked an unwritten user from random PF words and
+       read its random signature. A subband with no eligible user had no
+       exit.
+     - serious
+     - Setup applies the valid bit, the mask and ``MIN_METRIC``. With no
+       eligible user every layer of the result is invalid and no layer runs.
+     - run ``corner``, with subbands of 0, 1 and 7 eligible users
+   * - DR-04
+     - ``rst_n`` asserted between two edges while ``csi_valid`` and
+       ``csi_ready`` were high. ``csi_ready`` came from a register with a
+       synchronous reset, so the transfer completed at the next edge and the
+       word was lost. The same held for ``fb_ready``, ``res_valid`` and the
+       AXI channels.
+     - moderate
+     - Every valid and ready output is gated by its domain's asynchronously
+       asserted reset in one gate after its port register, within the output
+       budget.
+     - runs ``reset_core``, ``reset_axi`` and ``reset_both``, each reset
+       asserted with valid and ready high
+   * - DR-05
+     - A candidate with the signature of the member under another user
+       number saturated its derate at -32 and kept a metric of -17, above an
+       orthogonal candidate at -20, so a user that cannot be separated from
+       the member was picked.
+     - moderate
+     - A candidate whose derate reaches the end of the table is excluded for
+       the rest of the subband.
+     - run ``corner``, with a signature duplicated under two user numbers
+   * - DR-06
+     - With a 24-bit integer average and ``PF_SHIFT`` 7, zero-rate feedback
+       took the average to 0, and a later grant of 100 added
+       ``100 >> 7 = 0``. The metric stayed saturated and the user won layer 0
+       in every slot.
+     - moderate
+     - The average keeps 4 fraction bits, the update rounds and moves at
+       least one step toward the rate, and the average never falls below one
+       step.
+     - run ``corner``, with long zero-rate feedback followed by grants
+   * - DR-07
+     - Setup reads 32 PF words back to back, so a bank holding a feedback
+       update had no free macro cycle for 32 cycles, against the promise of
+       one every other cycle. Spacing the reads made setup about 84 cycles.
+     - moderate
+     - Setup reads stay back to back and writes to that bank wait, at most
+       about 40 cycles. The pass estimate is about 17,300 cycles.
+     - run ``workload``, with writes running through every setup, and its
+       ``pass_cycles`` figure
+   * - DR-08
+     - In the first floorplan the correlator stood in a central column with
+       10 um corridors beside it. The north-west bank needed about 660 nets
+       through its corridor wall, against about 481 usable vertical tracks
+       on M3, M5 and M7, and M7 over a partition cannot reach a pin on a
+       vertical edge.
+     - serious
+     - A crossbar row runs from the west edge to the east edge, with every
+       bank's inner edge facing it (north banks R0 and MY, south banks MX),
+       the correlator in the north notch and the control logic in the south
+       notch. No bus runs through a corridor.
+     - global routing overflow of the top, the floorplan check of channel
+       widths, pin sides and orientations
+   * - DR-09
+     - The ``cells`` limits are twice the estimates (36,000, 50,000 and
+       22,000), and the size check allows 1.5 times that, so a bank of
+       30,000 cells passes while it overfills its outline.
+     - serious as reported
+     - None. The cell figures are estimates that synthesis settings alone
+       move by half, so the limit guards against a runaway netlist. The
+       outline is held by the utilization targets and, from RTL freeze, by a
+       die-area goal.
+     - cell count of every level at the first synthesis, the utilization
+       check
+   * - DR-10
+     - 62% of a 34 x 128 um correlator leaves 0.108 um2 a cell for 25,000
+       cells. Arithmetic and scan cells are nearer 0.13 um2, which gives 74%.
+     - moderate
+     - Outlines are estimated at 0.13 um2 a cell, about 50 x 104 um for the
+       correlator, and recomputed from the first synthesis.
+     - area of each level at the first synthesis, the utilization check of
+       the placed correlator
+   * - DR-11
+     - The asynchronous assertion of a reset reached running logic on untimed
+       paths. One flip-flop could take a ``START`` that another missed, or
+       ``PF_SHIFT`` could be left half cleared.
+     - serious
+     - Each reset's assertion is timed too, by two plain flip-flops after
+       the asynchronous-assert synchronizer, so every logic register sees a
+       timed reset. Only the valid and ready gates use the asynchronously
+       asserted reset, so the SoC sees those outputs fall asynchronously, as
+       the integration notes state.
+     - runs ``reset_core``, ``reset_axi`` and ``reset_both``, timing of the
+       reset paths, the crossing check
+   * - DR-12
+     - Writes to the subband being scheduled were held until the subband
+       ended, and a subband ended when its result was accepted. A SoC that
+       accepts the result only after its feedback has been taken deadlocked
+       with the engine.
+     - serious
+     - A subband ends for held writes when its result is stored, whatever
+       ``res_ready`` does.
+     - run ``deadlock``
+   * - DR-13
+     - After both resets, a ``START`` left in the AXI register file from
+       before them could launch a pass once the resets ended.
+     - moderate
+     - The core takes ``START`` only when ``axi_live`` is set, that is after
+       it has seen the AXI logic reset asserted since the AXI reset began, and
+       then released.
+     - run ``reset_both`` with ``START`` set
+   * - DR-14
+     - The linear mantissa of the logarithm excluded users that are far from
+       parallel. Norms of 5,760 and an inner product of 5,515 (a true
+       rho^2 of 0.917) came out as parallel.
+     - moderate
+     - The mantissa is read from a 256-entry table, so every logarithm lies
+       within 0.7 of a step of the exact value. An exact test
+       ``P = Nc Nm`` excludes parallel signatures that the logarithms miss
+       by a step, and pairs with a true rho^2 below 0.98 are never excluded.
+     - ``scripts/check_log_accuracy.py`` against floating point, run
+       ``corner``
+   * - DR-15
+     - A ``START`` written while only the core was in reset was accepted and
+       then lost.
+     - moderate
+     - The AXI write channels are held not ready from the core reset's
+       assertion until 8 cycles after its release, and a core reset cancels a
+       ``START`` taken before it.
+     - run ``start_in_reset``

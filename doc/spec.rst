@@ -1,0 +1,946 @@
+============================
+flycatcher-mus specification
+============================
+
+flycatcher-mus is the multi-user MIMO pairing and proportional-fair
+scheduling engine for one carrier of a 64T64R base-station SoC, which holds
+two of them. For every slot the engine runs a pass over 8 subbands. In each
+subband it picks up to 8 co-scheduled users out of 128, one layer at a time,
+by the largest proportional-fair metric after each candidate has been derated
+for its correlation with the users already picked. The engine is built in
+ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The ports, registers, data formats, arithmetic and the outcome of requests
+that meet on one resource are specified in "flycatcher-mus interface" and are
+not repeated here. This document specifies how the engine is built.
+
+Levels and partitions
+=====================
+
+The engine has two levels. The top ``mus_top`` contains four placements of
+the hardened signature bank ``sig_bank``, one hardened ``correlator``, and its
+own logic: the ingress queue for CSI and feedback, the crossbar, the selection
+across banks, the slot sequencer, the result register, the AXI4-Lite register
+file, and the clock and reset logic.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - level
+     - instances
+     - macros
+     - cells (estimate)
+     - utilization
+     - signal layers
+   * - ``sig_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 2 x ``fakeram_256x128``, 1 x ``fakeram_256x64``
+     - 18,000
+     - 56%
+     - M1 to M6
+   * - ``correlator``
+     - ``u_corr``
+     - none
+     - 25,000 at 8 lanes
+     - 62%
+     - M1 to M6
+   * - ``mus_top``
+     - one
+     - the five partitions
+     - 11,000
+     - not set
+     - M1 to M7
+
+Utilization is standard cells and macros over the core area of the level.
+Bank ``b`` holds users ``32b`` to ``32b+31`` and sees only the local user
+number, 0 to 31. For each of its users and each subband it keeps the
+signature in the two 256x128 macros and one 64-bit PF word in the 256x64
+macro. The correlator keeps no state from one layer to the next.
+
+The correlator has ``LANES`` complex multiply-accumulate lanes and takes
+``16/LANES`` cycles for one candidate. ``LANES`` is 8 or 16. It is set after
+the first synthesis, in the default of the ``correlator`` parameter, to the
+value whose correlator cell count lies nearest 25,000. Four lanes would miss
+the pass limit (see `Pass time`_). No parameter is overridden at an instance.
+
+Partition ports
+---------------
+
+Every partition input goes straight into a register inside the partition, and
+every output comes straight from a register, so each port has a whole cycle,
+shared between the two sides as in `Port budgets`_, in every placed context.
+The exceptions are ``clk``, ``scan_en``, ``test_mode`` and ``rst_n``. The
+partition's ``rst_n`` is the top's ``rst_core_n`` and is used directly as the
+synchronous reset of the partition's control registers, within the same
+budget as a data input. Cycle numbers count rising edges of ``clk``.
+
+.. list-table:: Ports of both partitions
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, driven by ``rst_core_n``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 (bank), 12 (correlator)
+     - scan chains, stitched in the flow, with ``scan_out`` tied low in the RTL
+
+.. list-table:: ``sig_bank`` ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``wr_valid``
+     - in
+     - 1
+     - one-cycle pulse for a CSI write
+   * - ``wr_user``, ``wr_subband``, ``wr_rate``, ``wr_sig``
+     - in
+     - 5, 3, 16, 256
+     - payload of the CSI write
+   * - ``wr_done``
+     - out
+     - 1
+     - one-cycle pulse when the CSI write has reached the macros
+   * - ``fb_valid``
+     - in
+     - 1
+     - one-cycle pulse for a feedback word
+   * - ``fb_user``, ``fb_subband``, ``fb_rate``
+     - in
+     - 5, 3, 24
+     - payload of the feedback word
+   * - ``fb_done``
+     - out
+     - 1
+     - one-cycle pulse when the feedback word has reached the macros or been
+       dropped
+   * - ``rq_valid``, ``rq_user``, ``rq_subband``
+     - in
+     - 1, 5, 3
+     - read request for one entry
+   * - ``rd_valid``, ``rd_sig``, ``rd_norm``
+     - out
+     - 1, 256, 20
+     - read data, driven 4 edges after the edge that drove the request
+   * - ``dr_valid``, ``dr_user``, ``dr_step``, ``dr_exclude``, ``dr_last``
+     - in
+     - 1, 5, 12, 1, 1
+     - one derate step for one candidate
+   * - ``mt_valid``, ``mt_hit``, ``mt_user``, ``mt_metric``, ``mt_last``
+     - out
+     - 1, 1, 5, 12, 1
+     - one metric slot
+   * - ``ctl_setup``, ``ctl_subband``
+     - in
+     - 1, 3
+     - one-cycle pulse that starts the setup of a subband
+   * - ``ctl_pick``, ``ctl_pick_user``
+     - in
+     - 1, 5
+     - one-cycle pulse that marks a user picked
+   * - ``ctl_min_metric``, ``ctl_mask``, ``ctl_avg_init``, ``ctl_pf_shift``
+     - in
+     - 12, 32, 28, 4
+     - configuration, held stable by the top while a pass runs
+
+.. list-table:: ``correlator`` ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``ctl_start``, ``ctl_subband``, ``ctl_member``
+     - in
+     - 1, 3, 7
+     - one-cycle pulse that runs one layer against the newest member
+   * - ``rq_valid``, ``rq_user``, ``rq_subband``
+     - out
+     - 1, 7, 3
+     - read request
+   * - ``rd_valid``, ``rd_sig``, ``rd_norm``
+     - in
+     - 1, 256, 20
+     - read data, 8 cycles after the request
+   * - ``dr_valid``, ``dr_user``, ``dr_step``, ``dr_exclude``, ``dr_last``
+     - out
+     - 1, 7, 12, 1, 1
+     - derate step of one candidate
+
+Pipeline
+========
+
+A pass
+------
+
+The slot sequencer in the top starts a pass when the core takes ``START`` and
+runs subbands 0 to 7 in order. Each subband goes through the sequencer's
+phases below.
+
+.. list-table:: Sequencer phases
+   :header-rows: 1
+
+   * - phase
+     - work
+     - ends when
+   * - ``IDLE``
+     - no pass runs
+     - the core takes ``START``
+   * - ``PREP``
+     - the ingress queue drains into the banks, with ``csi_ready`` and
+       ``fb_ready`` low
+     - the queue is empty and every bank has returned its ``wr_done`` or
+       ``fb_done``
+   * - ``SELECT``
+     - setup chooses layer 0, then up to 7 correlator layers choose the
+       others
+     - 8 members are chosen, or a setup or layer ends with no hit
+   * - ``OFFER``
+     - the stored result is offered on the result port
+     - the result is accepted
+
+Setup
+-----
+
+The top sends ``ctl_setup`` to all four banks at once. Each bank then reads
+the 32 PF words of subband ``ctl_subband`` back to back, for users 0 to 31,
+and for each user ``u``:
+
+- forms ``base[u]`` from the rate and the average as in "flycatcher-mus
+  interface", section Arithmetic, and
+  ``eligible[u] = valid[u] & !ctl_mask[u] & (base[u] >= ctl_min_metric)``,
+- clears ``derate[u]``, ``picked[u]`` and ``excluded[u]``,
+- emits one metric slot with ``mt_valid`` set, ``mt_hit = eligible[u]``,
+  ``mt_user = u``, ``mt_metric = base[u]`` on a hit and 0 otherwise, and
+  ``mt_last`` set for user 31.
+
+The 32 slots leave every bank in 32 consecutive cycles, a fixed number of
+cycles after ``ctl_setup``. The top sends no read request during a setup, and
+writes to a bank wait while its setup reads run.
+
+The selection logic compares the four slots of each cycle and keeps the
+running maximum over the hits, with ties going to the lower user number. Its
+result is layer 0. When no slot is a hit, the subband result has every layer
+invalid and no layer runs. Otherwise the sequencer sends ``ctl_pick`` to the
+member's bank and ``ctl_start`` with the member to the correlator.
+
+Layers
+------
+
+After ``ctl_start`` the correlator requests the member, then the candidates
+``k`` = 0 to 127, one every ``16/LANES`` cycles. Candidate ``k`` is user
+``32 (k mod 4) + k div 4``, so consecutive requests rotate over the banks and
+each bank sees one request every ``4 x 16/LANES`` cycles. Read data returns
+in request order, so the first response is the member's. For each candidate
+the correlator returns one derate step as in "flycatcher-mus interface",
+section Arithmetic, in request order, with ``dr_last`` on candidate 127 (user
+127, bank 3). A derate station in the top sends each step to the bank given by
+``dr_user[6:5]``.
+
+Each ``dr_valid`` gives exactly one metric slot a fixed number of cycles
+later, the same for every bank. For user ``u = dr_user`` the bank
+
+- sets ``excluded[u] |= dr_exclude`` and
+  ``derate[u] = max(derate[u] + dr_step, -2048)`` if
+  ``eligible[u] & !picked[u] & !excluded[u]``,
+- forms ``metric = sat12(base[u] + derate[u])`` with the new derate,
+- emits ``mt_hit = eligible[u] & !picked[u] & !excluded[u] &
+  (metric >= ctl_min_metric)``, with every flag taken after the update,
+  ``mt_metric = metric`` on a hit and 0 otherwise, and ``mt_last = dr_last``.
+
+``ctl_pick`` sets ``picked[ctl_pick_user]``, and the top sends it long before
+the first derate step of the next layer. The selection logic keeps the running
+maximum of the hits as in setup. When the slot with ``mt_last`` has been
+compared, the maximum becomes the next member, and the sequencer sends
+``ctl_pick`` and ``ctl_start`` again. The layers end after 8 members or after
+a layer with no hit. The result register is written one layer at a time as the
+members are chosen.
+
+Read path
+---------
+
+Read latency counts from the correlator's request register to its input
+register. It is exactly 8 cycles for every bank, because a read always wins
+the bank's macro port and every bank's path has the same stations.
+
+.. list-table:: Read path
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 0
+     - request register in the correlator
+   * - 1
+     - request station in the crossbar
+   * - 2
+     - bank input port register
+   * - 3
+     - SRAM clock edge, at which the macros sample the address
+   * - 4
+     - capture register beside the macros, at most two gates after their
+       outputs
+   * - 5
+     - bank output port register
+   * - 6
+     - crossbar station of that bank
+   * - 7
+     - crossbar output register, after the 4:1 select
+   * - 8
+     - correlator input register
+
+All three macros of the bank read the same address, so the norm arrives with
+the signature. ``rd_sig`` and ``rd_norm`` are 0 while ``rd_valid`` is low. The
+bank stations hold their last read, so the 4:1 select masks each station with
+its valid bit. Only one bank returns data in any cycle, because the requests
+rotate over the banks.
+
+Writes
+------
+
+CSI writes and feedback words share one ingress queue of four entries at the
+west end of the crossbar row, in the order of acceptance, with a CSI write
+ahead of a feedback word accepted in the same cycle. The queue sends its head
+to the bank of ``user[6:5]`` as a ``wr_valid`` or ``fb_valid`` pulse. A bank
+receives one write at a time and the next only after its ``wr_done`` or
+``fb_done``, so it never holds more than one write, and two updates of one
+word are never in flight together.
+
+The 256x64 word holds the average in bits 63:36, the rate in bits 35:20 and
+the norm in bits 19:0. The macro address is ``{subband, user}``. Signature
+elements 0 to 7 (``sig[127:0]``) are stored in ``u_sram_lo`` and elements 8
+to 15 in ``u_sram_hi``. The macros have no write mask, so every write reads
+the 256x64 word, forms the new word and writes it back.
+
+- A CSI write takes the word's average if the entry's valid bit is set, and
+  ``ctl_avg_init`` otherwise. It writes ``{avg, wr_rate, norm}``, with the
+  norm formed in the bank, writes the signature pair and sets the valid bit.
+- A feedback word is dropped if the valid bit is clear. Otherwise the average
+  is updated as in "flycatcher-mus interface", section CSI and feedback, and
+  the rest of the word is kept.
+
+The valid bits, 32 users by 8 subbands in each bank, are flip-flops cleared by
+the core reset, because the macros start with random contents. A read, from a
+request or from setup, always wins the macro port, and the read and write
+cycles of a write take the first free cycles. Outside setup a free cycle
+comes at least every other cycle. During setup a write waits at most about 40
+cycles.
+
+Held writes and PREP
+--------------------
+
+From the end of ``PREP`` until the subband's result has been stored, a write
+to the subband being scheduled is held at the head of the queue, and the
+writes behind it wait too. The held writes are released as soon as the result
+is stored, whether or not ``res_ready`` is high, so a SoC that accepts the
+result only after its own writes have been taken cannot deadlock the engine.
+
+``PREP`` starts in the cycle after the edge at which the previous result is
+accepted, or after the core takes ``START`` for subband 0. It closes the
+ingress, drains the queue into the banks, and sends ``ctl_setup`` once every
+bank has reported its last write done. A subband therefore uses each accepted
+write whole or not at all. With four queue entries to one bank, ``PREP`` lasts
+at most about 40 cycles.
+
+Floorplan
+=========
+
+The four banks sit in the corners of the die around a crossbar row that runs
+from the west edge to the east edge. The correlator stands in the notch
+between the north banks, and the control logic in the notch between the south
+banks. No partition is rotated. R180 counts as a rotation, so the south-east
+bank is placed MX and not as the mirror image of the north-east one.
+
+::
+
+   +------------+------------+------------+
+   | u_bank0    | u_corr     | u_bank2    |
+   | R0         | R0         | MY         |
+   +------------+------------+------------+
+   | CSI, fb in  crossbar row results out |
+   +------------+------------+------------+
+   | u_bank1    | sequencer, | u_bank3    |
+   | MX         | AXI, clock | MX         |
+   |            | and reset  |            |
+   +------------+------------+------------+
+                 south edge
+
+.. list-table:: Placement
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+     - ports
+   * - ``u_bank0``
+     - north-west corner
+     - R0
+     - south edge, facing the row
+   * - ``u_bank2``
+     - north-east corner
+     - MY
+     - south edge, facing the row
+   * - ``u_bank1``
+     - south-west corner
+     - MX
+     - north edge, facing the row
+   * - ``u_bank3``
+     - south-east corner
+     - MX
+     - north edge, facing the row
+   * - ``u_corr``
+     - north notch, between ``u_bank0`` and ``u_bank2``
+     - R0
+     - south edge, at the centre of the row
+
+In its own frame a bank has every port on its south edge, its inner edge, in
+one cluster centred on that edge, so that MY leaves the cluster in place.
+Under MY the pin order of the north-east cluster is reversed, while MX keeps
+the order of the south-east cluster. On the east side the two read buses
+therefore meet across the width of the cluster rather than face to face, and
+the side select is placed at the middle of the cluster.
+
+Crossbar row
+------------
+
+The row holds the CSI and feedback port registers and the ingress queue at
+its west end, the result port registers at its east end, the request station
+and the crossbar output register at the centre under the correlator's ports,
+and each bank's read station beside its port cluster. On each side the north
+and south clusters face each other across the row, so the two read buses of a
+side are selected there and one 277-bit bus per side runs to the centre. M7 is
+free over the partitions only for north-south runs and M8 carries power, so
+every east-west net runs in the row. The row is about 30 um tall, which is set
+by its east-west track count (see `Crossbar row height`_).
+
+The south notch holds the sequencer, the selection logic, the AXI register
+file and the clock and reset logic, and meets the south edge, where the AXI,
+clock, reset and test pins are.
+
+Channels
+--------
+
+.. list-table:: Channels
+   :header-rows: 1
+
+   * - channel
+     - width
+     - contents
+   * - crossbar row
+     - about 30 um
+     - east-west buses, stations, ingress and egress registers
+   * - between ``u_corr`` and each north bank
+     - about 2 um, at most 10 um
+     - none, a plain channel
+   * - capture channel inside a bank
+     - about 10 um
+     - read capture registers and the hold buffers of the macro inputs
+
+Pins
+----
+
+The CSI and feedback pins are placed on the west edge and the result pins on
+the east edge, both on M4 and M6 and centred on the row, so that no top-level
+port net crosses a bank. The AXI4-Lite, clock, reset and test pins are placed
+on the south edge on M5 and M7, below the south notch. The pin order of each
+outer edge is given in "flycatcher-mus integration notes", section Pin order.
+
+.. list-table:: Pin counts
+   :header-rows: 1
+
+   * - edge or cluster
+     - pins
+     - layers
+     - width at every other track
+   * - top, west edge
+     - 320 (CSI 284, feedback 36)
+     - M4, M6
+     - about 18 um
+   * - top, east edge
+     - 165
+     - M4, M6
+     - about 9 um
+   * - top, south edge
+     - 224 (clock and reset 4, AXI 98, test 122)
+     - M5, M7
+     - about 12 um
+   * - bank cluster, inner edge
+     - 748 (441 in, 307 out)
+     - M3, M5
+     - about 31 um
+   * - correlator cluster, south edge
+     - 349 (304 in, 45 out)
+     - M3, M5
+     - about 15 um
+
+Every other track gives 18.2 pins per um on M4 and M6 (or M5 and M7) and
+24.3 pins per um on M3 and M5.
+
+Inside a bank
+-------------
+
+In the bank's own frame the outer edge is north. The two 256x128 macros stand
+side by side against the outer edge, either side of the bank's north-south
+centre line, with their pin edges facing the capture channel between them.
+The channel runs from the outer edge to the port cluster. Each macro has all
+of its pins on one edge, with the address, enable and clock pins at one end
+and the read data at the other. The macros are oriented with the address end
+toward the port cluster, so the hop from the bank input register to the
+macros is short. The read data pins then lie at the outer end, and the capture
+registers stand beside them.
+
+.. list-table:: Macros in the bank's own frame
+   :header-rows: 1
+
+   * - macro
+     - place
+     - orientation
+     - pin edge faces
+   * - 256x128, west of the channel
+     - against the outer edge
+     - R180
+     - east, into the capture channel
+   * - 256x128, east of the channel
+     - against the outer edge
+     - MX
+     - west, into the capture channel
+   * - 256x64
+     - against the outer edge, east of the pair
+     - MX
+     - west, toward the pair, across a gap of about 5 um that holds its
+       capture registers
+
+The macros are 84 um (256x128) and 42 um (256x64) tall and 16.72 um wide.
+The band of about 20 um between the macros and the inner edge, and the strips
+beside the macros, hold the port registers and the bank logic.
+
+Routing layers
+--------------
+
+The partitions route signals on M1 to M6 and end their power grid on M6. The
+top routes signals on M1 to M7. Over the partitions only M7 is used, for
+north-south runs. M8 and M9 carry power only.
+
+Clocking
+========
+
+The core clock ``clk`` runs at 1.0 GHz and enters on the south edge. The
+clock wrapper ``mus_clock_wrapper`` in the south notch divides it by two in one
+flip-flop, which forms ``axi_clk``. The flip-flop is held low while the
+divider hold is asserted (see `Resets`_). ``axi_clk`` drives the AXI4-Lite
+register file and is forwarded through one buffer to the output port
+``axi_clk_out``, so the SoC receives the AXI clock with its phase at the
+boundary. The AXI port budgets count from the ``axi_clk_out`` pin, as given in
+"flycatcher-mus integration notes", section Port budgets.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func
+     - shift
+   * - ``clk``
+     - port ``clk``
+     - 1.0 ns
+     - 10 ns
+   * - ``axi_clk``
+     - generated at the output of the test-mode select, ``clk`` divided by 2
+     - 2.0 ns
+     - not defined, because ``clk`` passes the select
+   * - ``axi_clk_out``
+     - generated on the port ``axi_clk_out`` from ``axi_clk``
+     - 2.0 ns
+     - follows ``clk``
+
+In shift mode ``test_mode`` makes the select pass ``clk`` in place of the
+divided clock, so every register of the engine shifts on ``clk``. The kit has
+no mux cell, so the select is one AND-OR cell with a fixed instance name, on
+whose output the generated clock is defined.
+
+Crossings between ``clk`` and ``axi_clk`` are synchronous and are timed as
+ordinary paths. A one-cycle pulse of ``axi_clk`` lasts two ``clk`` cycles and
+is turned into a single ``clk`` pulse by an edge detector. A ``clk`` pulse
+meant for the AXI domain is stretched to two ``clk`` cycles, which contain
+exactly one ``axi_clk`` edge. Levels cross without change.
+
+Clock gates are instances of ``mus_clock_gate``, which holds the kit's ICG
+cell, in the RTL only. Their test enable is ``scan_en``, so every gated
+register shifts in shift mode.
+
+Partition insertion delay
+-------------------------
+
+Each partition's clock tree is built inside the partition, and the stock clock
+tree synthesis of the top treats the partition's ``clk`` pin as one more
+sink. Left alone, the partition's registers would then be late against the
+top's stations by the whole insertion delay of the partition. The insertion
+delay of each partition, from its ``clk`` pin to its registers, is therefore
+measured after its clock tree synthesis (to be measured) and given to the
+top's clock tree synthesis as the delay behind that pin, so that the top's
+tree reaches the pin early by that amount. The skew that remains at the port
+registers counts against the outside share of the port budget, and flat timing
+over both levels checks it.
+
+Resets
+======
+
+Each domain has its own reset input, ``rst_n`` for the core and ``axi_rst_n``
+for the AXI side. Each is asserted asynchronously and released through a
+two-stage synchronizer in its own domain. The assertion is also timed before
+it reaches any logic, by two plain flip-flops after each synchronizer, because
+an untimed assertion could leave a register metastable or half cleared (a
+``START`` seen by one flip-flop and not another, or a partly reset
+``PF_SHIFT``). Every logic register uses a timed reset synchronously, because
+the ASAP7 scan flip-flops have no asynchronous reset. The synchronizers are the
+``mus_reset_sync`` wrapper and are collected in ``top_reset``.
+
+.. list-table:: Reset signals
+   :header-rows: 1
+
+   * - signal
+     - formed by
+     - used by
+   * - ``rst_sync_n``
+     - ``mus_reset_sync`` on ``clk`` from ``rst_n``
+     - the two plain flip-flops and the gates of the core valid and ready
+       outputs
+   * - ``rst_core_n``
+     - two plain flip-flops on ``clk`` after ``rst_sync_n``
+     - every core register and both partitions
+   * - ``axi_rst_sync_n``
+     - ``mus_reset_sync`` on ``axi_clk`` from ``axi_rst_n``
+     - the two plain flip-flops and the gates of the AXI valid and ready
+       outputs
+   * - ``axi_rst_logic_n``
+     - two plain flip-flops on ``axi_clk`` after ``axi_rst_sync_n``
+     - every AXI register
+   * - ``axi_rst_clk_n``
+     - ``mus_reset_sync`` on ``clk`` from ``axi_rst_n``, then two plain
+       flip-flops on ``clk``
+     - the divider hold and ``axi_live``
+
+The valid and ready outputs are ``csi_ready``, ``fb_ready`` and
+``res_valid`` in the core domain, and ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` in the AXI domain.
+Each is its port register ANDed with the domain's asynchronously asserted
+reset and its timed reset, in one gate after the register, so it falls as soon
+as the reset is asserted and rises only after the logic behind it has left
+reset. These gates are the only logic that sees an untimed reset, and the SoC
+sees these outputs fall asynchronously.
+
+Divider hold
+------------
+
+The divider is held while ``rst_core_n`` and ``axi_rst_clk_n`` are both
+asserted, which is the power-on case, so either domain can be reset alone
+without stopping the other's clock. Releasing either reset restarts the
+divider. The hold takes two ``clk`` edges to assert after the later of the
+two resets, and the divider toggles on both, so at least one ``axi_clk``
+rising edge falls after the AXI reset has asserted. The first plain flip-flop
+after ``axi_rst_sync_n`` therefore holds the asserted value while the clock is
+stopped, ``axi_rst_logic_n`` is asserted from the first edge after the
+restart, and the AXI registers are cleared by the first ``axi_clk`` edges
+after the restart. The divider must not be held any sooner than this.
+
+START after a reset
+-------------------
+
+The flag ``axi_live`` is a ``clk`` register whose only reset is
+``axi_rst_clk_n``, so a core reset alone leaves it unchanged. It is set when
+the core sees ``axi_rst_logic_n`` asserted after the end of the AXI reset as
+seen on ``clk``. Because ``axi_rst_logic_n`` is released only after it has
+cleared the AXI registers, its release then proves that they are clean. The
+core takes ``START`` only while ``axi_live`` is set and ``axi_rst_logic_n`` is
+released, so a ``START`` left in an AXI register from before both resets is
+never taken. A core reset cancels a ``START`` taken before it.
+
+While the core is in reset, and for 8 ``clk`` cycles after ``rst_core_n`` is
+released, the AXI write channels are held not ready, so that a ``START``
+written during a core reset is not accepted and lost. AXI reads are served.
+
+Reset lengths
+-------------
+
+The minimum lengths and what every port shows during each reset are given in
+"flycatcher-mus interface", section Resets. They are derived from the chains
+below, counted in ``clk`` edges from the assertion.
+
+.. list-table:: Reset chains
+   :header-rows: 1
+
+   * - chain
+     - edges
+   * - core valid and ready outputs low
+     - 0, through the asynchronous gate
+   * - ``rst_core_n`` asserted
+     - 2
+   * - top and partition control registers cleared
+     - 3
+   * - AXI write channels held not ready
+     - at most 4
+   * - AXI valid and ready outputs low
+     - 0, through the asynchronous gate
+   * - ``axi_rst_logic_n`` asserted
+     - at most 4
+   * - AXI registers cleared
+     - at most 6
+   * - ``axi_rst_clk_n`` asserted, ``axi_live`` cleared
+     - 2 and 3
+
+The core reset's minimum of 8 cycles covers the clearing of every core and
+partition register and the AXI side's response to the core reset, with one
+``axi_clk`` cycle to spare. The AXI reset's minimum of 16 cycles (8
+``axi_clk`` cycles) covers the clearing of the AXI registers and the core's
+view of the AXI reset. After a release, the core leaves reset 4 edges later
+and the AXI registers at most 10 ``clk`` edges later.
+
+Test
+====
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` is high,
+``scan_en`` is high and the chains shift at 100 MHz on ``clk``. Both resets
+are held released. Only shift is timed in test mode.
+
+Chains stay within their level and hold at most 300 flip-flops each. The top's
+``scan_in[59:0]`` and ``scan_out[59:0]`` are split by level as below. The
+partitions' chains are stitched in the partition flow, so the partition LEF
+and RTL carry the scan ports from the start.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ``scan_in`` and ``scan_out`` bits
+     - flip-flops at most
+   * - ``mus_top``, own logic
+     - 16
+     - 15:0
+     - 4,800
+   * - ``u_bank0``
+     - 8
+     - 23:16
+     - 2,400
+   * - ``u_bank1``
+     - 8
+     - 31:24
+     - 2,400
+   * - ``u_bank2``
+     - 8
+     - 39:32
+     - 2,400
+   * - ``u_bank3``
+     - 8
+     - 47:40
+     - 2,400
+   * - ``u_corr``
+     - 12
+     - 59:48
+     - 3,600
+
+The flip-flop count of each level is to be measured at the first synthesis.
+The synchronizer stages of ``rst_sync_n``, ``axi_rst_sync_n`` and
+``axi_rst_clk_n`` are not scanned. The macros are not tested by scan.
+
+Power
+=====
+
+The top's grid is on M8 and M9. Each partition's grid ends on M6 with its
+supply pins there, and the top reaches them through stacked vias that take an
+M7 track at each crossing. The macros have their supply pins on M4, under the
+partition's straps.
+
+The static drop limit of 3% per rail is shared out as 1% inside a partition
+and 2% at the top, because the drops add. At the typical supply of 0.7 V this
+is 7 mV and 14 mV. Each 256x128 macro is taken at 3.0 mW and each 256x64
+macro at 2.0 mW, which gives 8.0 mW of macro power per bank and 32 mW in all.
+The cell power comes from the workload run (to be measured). The top's drop is
+computed from source points on M9 at the SoC's bump pitch over the die, not
+from every strap.
+
+Sizes and margins
+=================
+
+The figures in this section are estimates. The outlines rest on about
+0.13 um2 per cell and are replaced by the first synthesis, and the pass time
+rests on the stage counts of the pipeline.
+
+Pass time
+---------
+
+A pass takes about ``8 x (P + S + 7 x (128 x 16/LANES + T))`` cycles. ``P`` is
+the ``PREP`` drain, 0 without write traffic and at most about 40. ``S`` is the
+setup time from ``ctl_setup`` to the first member's data at the correlator,
+about 55 cycles. ``T`` is the tail of a layer from the last request to the
+next member's data, about 45 cycles. ``res_ready`` is taken as high.
+
+.. list-table:: Pass time against the 20,000-cycle limit
+   :header-rows: 1
+
+   * - lanes
+     - cycles, no writes
+     - cycles, ``P`` = 40
+     - margin
+   * - 4
+     - over 28,672 (the correlation alone)
+     - over 28,672
+     - none
+   * - 8
+     - 17,296
+     - 17,616
+     - 2,384 (12%)
+   * - 16
+     - 10,128
+     - 10,448
+     - 9,552 (48%)
+
+The measured figure is ``pass_cycles`` of the workload run (to be measured).
+
+Outlines
+--------
+
+.. list-table:: Outlines at the planned utilizations
+   :header-rows: 1
+
+   * - level
+     - cells
+     - cell area
+     - macro area
+     - utilization
+     - core area
+     - outline
+   * - ``sig_bank``
+     - 18,000
+     - 2,340 um2
+     - 3,511 um2
+     - 56%
+     - 10,449 um2
+     - about 100 x 104 um
+   * - ``correlator``
+     - 25,000
+     - 3,250 um2
+     - none
+     - 62%
+     - 5,242 um2
+     - about 50 x 104 um
+   * - ``mus_top``
+     - 11,000
+     - 1,430 um2
+     - the partitions
+     - not set
+     - 60,452 um2
+     - about 254 x 238 um
+
+The die is two banks, the correlator and two plain channels wide
+(100 + 2 + 50 + 2 + 100 = 254 um) and two banks and the row tall
+(104 + 30 + 104 = 238 um). Its aspect ratio is 1.07, against the limit of 1.3.
+The top's own cells have the row (about 7,600 um2) and the south notch (about
+5,600 um2), far more than their area, because the row's height is set by its
+wiring.
+
+Crossbar row height
+-------------------
+
+The east half of the row carries the most east-west nets.
+
+.. list-table:: East-west nets in the east half of the row
+   :header-rows: 1
+
+   * - bus
+     - nets
+   * - writes, CSI and feedback
+     - 316
+   * - read data to the centre
+     - 277
+   * - results
+     - 165
+   * - control, requests, derates and metrics
+     - about 80
+   * - total
+     - about 840
+
+M2, M4 and M6 give 27.8, 20.8 and 15.6 horizontal tracks per um, 64 in all, of
+which about 48 are usable beside the stations' own wiring. The 840 nets need
+about 18 um, and the stations and port registers bring the row to about
+30 um.
+
+Port budgets
+------------
+
+Every partition port is registered on both sides of the boundary, by the
+partition's port register and by a top station. The cycle of 1,000 ps is
+split into 600 ps outside the partition and 400 ps inside, taken from the mean
+clock arrival at the registers. A partition's SDC sets an input delay and an
+output delay of 600 ps with a minimum of 0, so each side meets hold on its
+own. The inside share covers a port register within about 40 um of its pin.
+The outside share covers a station's clock-to-output and up to about 150 um
+of repeated row wire, the longest hop being from the request station at the
+centre to the far end of a bank's cluster, together with the skew left after
+insertion-delay balancing. The 30 ps setup uncertainty and the
+derates apply on each side. The top is timed against the partitions' own
+Liberty models, and flat timing confirms the split.
+
+Read-latency budget
+-------------------
+
+Each hop of the read path has one cycle.
+
+.. list-table:: Read-path hops
+   :header-rows: 1
+
+   * - hop
+     - path
+     - boundary
+     - longest part
+   * - 0 to 1
+     - correlator request register to request station
+     - correlator output
+     - short, at the centre of the row
+   * - 1 to 2
+     - request station to bank input register
+     - bank input
+     - up to about 150 um to the farthest bank
+   * - 2 to 3
+     - bank input register to macro address pins
+     - none
+     - hold buffers for the 50 ps hold of the macro inputs
+   * - 3 to 4
+     - macro to capture register
+     - none
+     - macro access, 218 ps in the kit's model, and at most two gates
+   * - 4 to 5
+     - capture register to bank output register
+     - none
+     - up to the macro height, about 84 um
+   * - 5 to 6
+     - bank output register to the bank's station
+     - bank output
+     - short, beside the cluster
+   * - 6 to 7
+     - station through the 4:1 select to the output register
+     - none
+     - side select and about 100 um to the centre
+   * - 7 to 8
+     - crossbar output register to correlator input register
+     - correlator input
+     - short, at the centre of the row
+
+The kit's SRAM model is characterized at the typical corner only, so the
+slack of hops 2 to 4 at the slow corner is an estimate. The latency of every
+bank is measured in netlist simulation (to be measured).

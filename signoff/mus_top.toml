@@ -1,0 +1,24 @@
+include = "signoff/mus_top.limits.toml"
+design = "designs/mus_top.json"
+patience = 4
+
+[files]
+synth = "build/mus_top/synth.v"
+odb = "build/mus_top/final.odb"
+gds = "build/mus_top/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/mus_top/mus_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/mus_top/mus_top.sdc"]
