@@ -93,6 +93,8 @@ def pair_terms(member, candidate):
 def fixed_derate(power, norm_candidate, norm_member, logarithm, table):
     if power == 0:
         return False, 0, None
+    if power == norm_candidate * norm_member:
+        return True, 0, 0
     x = logarithm(power) - logarithm(norm_candidate) - logarithm(norm_member)
     n = max(-x, 0)
     if n == 0:
@@ -236,11 +238,12 @@ def main():
         failures.append(f"{len(false_exclusions)} pairs excluded below rho^2 {RHO2_LIMIT}, "
                         f"least {rho2:.4f} (member {member}, candidate {candidate})")
 
-    # identical signatures are excluded only when x reaches 0 for their norm
+    # identical signatures need the exact test where x misses 0
     kept = [norm for norm in range(1, (1 << 19) + 1)
-            if logarithm(norm * norm) - 2 * logarithm(norm) < 0]
-    print(f"identical signatures not excluded: {len(kept)} of {1 << 19} norms"
-          + (f", the first {kept[:3]}" if kept else ""))
+            if not fixed_derate(norm * norm, norm, norm, logarithm, derate)[0]]
+    print(f"identical signatures not excluded: {len(kept)} of {1 << 19} norms")
+    if kept:
+        failures.append(f"identical signatures of norm {kept[0]} are not excluded")
 
     for failure in failures:
         print(f"FAIL {failure}")
