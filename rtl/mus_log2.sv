@@ -7,55 +7,72 @@ module mus_log2 #(
   output logic             zero
 );
 
-  localparam int POSITION_BITS = $clog2(WIDTH);
+  localparam int NIBBLES = (WIDTH + 3) / 4;
 
-  logic [WIDTH-1:0]         above;
-  logic [WIDTH-1:0]         leading;
-  logic [POSITION_BITS-1:0] position;
-  logic [7:0]               mantissa;
-  logic [POSITION_BITS-1:0] position_q;
-  logic [7:0]               mantissa_q;
-  logic                     zero_q;
-  logic [6:0]               fraction;
+  logic [4*NIBBLES+7:0] padded;
+  logic [NIBBLES-1:0]   nibble_set;
+  logic [NIBBLES-1:0]   leading;
+  logic [11:0]          window;
+  logic [3:0]           nibble;
+  logic [1:0]           offset;
 
-  // leading one as a one-hot vector
+  logic [10:0]          window_q;
+  logic [3:0]           nibble_q;
+  logic [1:0]           offset_q;
+  logic                 zero_q;
+  logic [7:0]           mantissa;
+  logic [6:0]           fraction;
+
+  // eight zeros below bit 0 give the window of the lowest nibble
+  assign padded = (4*NIBBLES + 8)'(value) << 8;
+
+  // leading nonzero nibble and the eight bits below it
   always_comb begin
-    for (int i = 0; i < WIDTH; i++) begin
-      above[i]   = |(value >> (i + 1));
-      leading[i] = value[i] & !above[i];
+    for (int g = 0; g < NIBBLES; g++) begin
+      nibble_set[g] = |padded[4*g+8 +: 4];
     end
-  end
+    for (int g = 0; g < NIBBLES; g++) begin
+      leading[g] = nibble_set[g] && !(|(nibble_set >> (g + 1)));
+    end
 
-  // position and the eight bits below the leading one
-  always_comb begin
-    position = '0;
-    mantissa = '0;
-    for (int i = 0; i < WIDTH; i++) begin
-      if (leading[i]) begin
-        position = position | POSITION_BITS'(i);
+    window = '0;
+    nibble = '0;
+    for (int g = 0; g < NIBBLES; g++) begin
+      if (leading[g]) begin
+        window = window | padded[4*g +: 12];
+        nibble = nibble | 4'(g);
       end
     end
-    for (int j = 0; j < 8; j++) begin
-      for (int i = j + 1; i < WIDTH; i++) begin
-        mantissa[7 - j] = mantissa[7 - j] | (leading[i] & value[i - 1 - j]);
-      end
+
+    if (window[11]) begin
+      offset = 2'd3;
+    end else if (window[10]) begin
+      offset = 2'd2;
+    end else if (window[9]) begin
+      offset = 2'd1;
+    end else begin
+      offset = 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    position_q <= position;
-    mantissa_q <= mantissa;
-    zero_q     <= !(|value);
+    window_q <= window[10:0];
+    nibble_q <= nibble;
+    offset_q <= offset;
+    zero_q   <= !(|value);
   end
 
-  // interpolated fraction
+  // The eight bits below the leading one are picked after the register, so
+  // that synthesis cannot fold this register into the table as a ROM port.
+  assign mantissa = window_q[4'(offset_q) +: 8];
+
   mus_log2_table u_table (
-    .index (mantissa_q),
+    .index (mantissa),
     .value (fraction)
   );
 
   always_ff @(posedge clk) begin
-    log  <= (12'(position_q) << 6) + 12'(fraction);
+    log  <= {nibble_q, offset_q, 6'd0} + 12'(fraction);
     zero <= zero_q;
   end
 
