@@ -378,6 +378,9 @@ Meeting requests
      - the CSI write is ordered first
    * - ``START`` while a pass runs
      - ignored, with an OKAY response
+   * - an AXI reset asserted within 2 ``clk`` cycles after a ``START`` write
+       is accepted
+     - the pass may or may not start; the order is free
    * - an AXI reset during a pass
      - the pass continues with its latched configuration
    * - a core reset during a pass
@@ -407,7 +410,7 @@ registers, and stay low until the logic behind them has left reset.
        ``PASS_COUNT``; ``axi_clk`` keeps running
      - ``csi_ready``, ``fb_ready``, ``res_valid`` low from the assertion;
        ``s_axi_awready`` and ``s_axi_wready`` low from at most 4 ``clk``
-       cycles after the assertion until 8 ``clk`` cycles after the release;
+       cycles after the assertion until 12 ``clk`` cycles after the release;
        reads are served
    * - ``axi_rst_n`` alone
      - 16 ``clk`` cycles
