@@ -31,13 +31,24 @@
       "rtl/bank_*.sv",
       "rtl/mus_sram_*.sv",
       "model/mus_model_pkg.sv",
-      "tb/*.sv"
+      "tb/mus_bench_pkg.sv",
+      "tb/mus_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset +seed=2",
+      "+test=axi_reset +seed=3",
+      "+test=both_resets +seed=4",
+      "+test=start_in_reset +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=corners +seed=7",
+      "+test=duplicates +seed=8",
+      "+test=races +seed=9",
+      "+test=deadlock +seed=10",
+      "+test=registers +seed=11"
     ],
     "instance": "dut.u_corr"
   },

@@ -223,9 +223,11 @@ OKAY response.
 domain and are reset only by ``axi_rst_n``. The core keeps its own copy of
 them. The copy follows the registers while no pass runs and is frozen from
 the cycle in which a pass starts until it ends, so register writes and an
-AXI reset during a pass take effect for the next one. CSI and feedback
-writes use the copy, so a write that is accepted during a pass uses the
-values latched at ``START``.
+AXI reset during a pass take effect for the next one. While no pass runs, a
+register write reaches the copy within 4 ``clk`` cycles after its write
+response. A CSI or feedback write uses the ``AVG_INIT`` or ``PF_SHIFT`` of the
+copy at the edge at which it is accepted, even if it reaches the macros after
+the pass has ended.
 
 ``BUSY`` and ``DONE`` are read from the core through a synchronous crossing
 and lag the core by up to three ``axi_clk`` cycles. A ``STATUS`` read that
@@ -377,7 +379,10 @@ Meeting requests
    * - CSI and feedback accepted in the same cycle
      - the CSI write is ordered first
    * - ``START`` while a pass runs
-     - ignored, with an OKAY response
+     - ignored, with an OKAY response; a ``START`` accepted after the edge
+       that accepts the result of subband 7 starts a new pass
+   * - ``START`` accepted while ``rst_n`` is asserted
+     - discarded
    * - an AXI reset asserted within 2 ``clk`` cycles after a ``START`` write
        is accepted
      - the pass may or may not start; the order is free

@@ -65,6 +65,7 @@ module mus_top (
   logic [11:0]       min_metric;
   logic [3:0]        pf_shift;
   logic [27:0]       avg_init;
+  logic [3:0][27:0]  bank_parameter;
   logic [127:0]      mask;
 
   logic              ingress_close;
@@ -212,6 +213,8 @@ module mus_top (
     .fb_user       (fb_user),
     .fb_subband    (fb_subband),
     .fb_rate       (fb_rate),
+    .avg_init      (avg_init),
+    .pf_shift      (pf_shift),
     .ingress_close (ingress_close),
     .hold_active   (hold_active),
     .hold_subband  (subband),
@@ -222,6 +225,7 @@ module mus_top (
     .write_subband (write_subband),
     .write_rate    (write_rate),
     .write_sig     (write_sig),
+    .bank_parameter (bank_parameter),
     .bank_wr_done  (bank_wr_done),
     .bank_fb_done  (bank_fb_done)
   );
@@ -346,8 +350,8 @@ module mus_top (
     .ctl_pick_user  (bank_pick_user),
     .ctl_min_metric (min_metric),
     .ctl_mask       (mask[31:0]),
-    .ctl_avg_init   (avg_init),
-    .ctl_pf_shift   (pf_shift)
+    .ctl_avg_init   (bank_parameter[0]),
+    .ctl_pf_shift   (bank_parameter[0][3:0])
   );
 
   sig_bank u_bank1 (
@@ -390,8 +394,8 @@ module mus_top (
     .ctl_pick_user  (bank_pick_user),
     .ctl_min_metric (min_metric),
     .ctl_mask       (mask[63:32]),
-    .ctl_avg_init   (avg_init),
-    .ctl_pf_shift   (pf_shift)
+    .ctl_avg_init   (bank_parameter[1]),
+    .ctl_pf_shift   (bank_parameter[1][3:0])
   );
 
   sig_bank u_bank2 (
@@ -434,8 +438,8 @@ module mus_top (
     .ctl_pick_user  (bank_pick_user),
     .ctl_min_metric (min_metric),
     .ctl_mask       (mask[95:64]),
-    .ctl_avg_init   (avg_init),
-    .ctl_pf_shift   (pf_shift)
+    .ctl_avg_init   (bank_parameter[2]),
+    .ctl_pf_shift   (bank_parameter[2][3:0])
   );
 
   sig_bank u_bank3 (
@@ -478,8 +482,8 @@ module mus_top (
     .ctl_pick_user  (bank_pick_user),
     .ctl_min_metric (min_metric),
     .ctl_mask       (mask[127:96]),
-    .ctl_avg_init   (avg_init),
-    .ctl_pf_shift   (pf_shift)
+    .ctl_avg_init   (bank_parameter[3]),
+    .ctl_pf_shift   (bank_parameter[3][3:0])
   );
 
   correlator u_corr (

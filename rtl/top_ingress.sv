@@ -17,6 +17,9 @@ module top_ingress (
   input  logic [2:0]   fb_subband,
   input  logic [23:0]  fb_rate,
 
+  input  logic [27:0]  avg_init,
+  input  logic [3:0]   pf_shift,
+
   input  logic         ingress_close,
   input  logic         hold_active,
   input  logic [2:0]   hold_subband,
@@ -28,6 +31,7 @@ module top_ingress (
   output logic [2:0]   write_subband,
   output logic [15:0]  write_rate,
   output logic [255:0] write_sig,
+  output logic [3:0][27:0] bank_parameter,
   input  logic [3:0]   bank_wr_done,
   input  logic [3:0]   bank_fb_done
 );
@@ -46,6 +50,8 @@ module top_ingress (
   logic [6:0]              fb_user_q;
   logic [2:0]              fb_subband_q;
   logic [23:0]             fb_rate_q;
+  logic [27:0]             csi_parameter_q;
+  logic [3:0]              fb_parameter_q;
   logic                    csi_take;
   logic                    fb_take;
 
@@ -59,6 +65,7 @@ module top_ingress (
   logic [DEPTH-1:0][2:0]   entry_subband;
   logic [DEPTH-1:0][15:0]  entry_rate;
   logic [DEPTH-1:0][255:0] entry_sig;
+  logic [DEPTH-1:0][27:0]  entry_parameter;
 
   logic                    head_feedback;
   logic [6:0]              head_user;
@@ -95,6 +102,8 @@ module top_ingress (
     fb_user_q     <= fb_user;
     fb_subband_q  <= fb_subband;
     fb_rate_q     <= fb_rate;
+    csi_parameter_q <= avg_init;
+    fb_parameter_q  <= pf_shift;
   end
 
   assign csi_take = csi_valid_q & ready_seen_q;
@@ -115,6 +124,7 @@ module top_ingress (
     logic [2:0]   subband_q;
     logic [15:0]  rate_q;
     logic [255:0] sig_q;
+    logic [27:0]  parameter_q;
 
     mus_clock_gate u_entry_gate (
       .clk         (clk),
@@ -131,6 +141,7 @@ module top_ingress (
       rate_q         <= csi_rate_q;
       sig_q[255:24]  <= csi_sig_q[255:24];
       sig_q[23:0]    <= entry_fb_load[i] ? fb_rate_q : csi_sig_q[23:0];
+      parameter_q    <= entry_fb_load[i] ? 28'(fb_parameter_q) : csi_parameter_q;
     end
 
     assign entry_feedback[i] = feedback_q;
@@ -138,6 +149,7 @@ module top_ingress (
     assign entry_subband[i]  = subband_q;
     assign entry_rate[i]     = rate_q;
     assign entry_sig[i]      = sig_q;
+    assign entry_parameter[i] = parameter_q;
   end
 
   // queue head
@@ -161,6 +173,24 @@ module top_ingress (
     write_subband <= head_subband;
     write_rate    <= entry_rate[read_ptr_q];
     write_sig     <= entry_sig[read_ptr_q];
+  end
+
+  // Each write carries the AVG_INIT or PF_SHIFT that was in force when it
+  // was accepted, and its bank sees that value until the write is done,
+  // since a pass may end and unfreeze the configuration meanwhile.
+  for (genvar b = 0; b < 4; b++) begin : g_bank_parameter
+    logic parameter_clk;
+
+    mus_clock_gate u_parameter_gate (
+      .clk         (clk),
+      .enable      (pop & (head_bank == 2'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (parameter_clk)
+    );
+
+    always_ff @(posedge parameter_clk) begin
+      bank_parameter[b] <= entry_parameter[read_ptr_q];
+    end
   end
 
   // Ready stays high only while the queue has room for the words already
