@@ -1,0 +1,54 @@
+source flow/lib/constraints.tcl
+source /opt/signoff/sdc.tcl
+set mode [constraint_mode]
+set shift [expr {$mode eq "shift"}]
+
+# core clock
+set period [expr {$shift ? 10000 : 1000}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# scan enable: functional, or scan shift at 100 MHz
+set_case_analysis $shift [get_ports scan_en]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 10 [all_outputs]
+
+# on-chip variation; the SRAMs have a typical view only
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+set srams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+
+# Every port is registered on both sides of the boundary. Outside, a top
+# station's clock-to-output and up to about 150 um of repeated row wire need
+# about 450 ps at SS, while inside only a hop of about 40 um from the port
+# cluster to its register remains, so 60% of the period is given outside.
+set outside [at_mean_arrival clk]
+set budget [expr {0.6 * $period}]
+
+# csi write
+budget_inputs [get_ports {wr_valid wr_user* wr_subband* wr_rate* wr_sig*}] $outside $budget
+budget_outputs [get_ports wr_done] $outside $budget
+
+# feedback
+budget_inputs [get_ports {fb_valid fb_user* fb_subband* fb_rate*}] $outside $budget
+budget_outputs [get_ports fb_done] $outside $budget
+
+# read request and read data
+budget_inputs [get_ports {rq_valid rq_user* rq_subband*}] $outside $budget
+budget_outputs [get_ports {rd_valid rd_sig* rd_norm*}] $outside $budget
+
+# derate in, metric out
+budget_inputs [get_ports {dr_valid dr_user* dr_step* dr_exclude dr_last}] $outside $budget
+budget_outputs [get_ports {mt_valid mt_hit mt_user* mt_metric* mt_last}] $outside $budget
+
+# sequencer control and the synchronized reset
+budget_inputs [get_ports {ctl_* rst_n}] $outside $budget
+
+# scan chains; test_mode has no load in a partition
+budget_inputs [get_ports {scan_in* test_mode}] $outside $budget
+budget_outputs [get_ports scan_out*] $outside $budget
