@@ -625,15 +625,15 @@ the ASAP7 scan flip-flops have no asynchronous reset. The synchronizers are the
      - every core register and both partitions
    * - ``axi_rst_sync_n``
      - ``mus_reset_sync`` on ``axi_clk`` from ``axi_rst_n``
-     - the two plain flip-flops and the gates of the AXI valid and ready
-       outputs
-   * - ``axi_rst_logic_n``
-     - two plain flip-flops on ``axi_clk`` after ``axi_rst_sync_n``
-     - every AXI register
+     - the gates of the AXI valid and ready outputs
    * - ``axi_rst_clk_n``
      - ``mus_reset_sync`` on ``clk`` from ``axi_rst_n``, then two plain
        flip-flops on ``clk``
-     - the divider hold and ``axi_live``
+     - the divider hold, ``axi_live`` and ``axi_rst_logic_n``
+   * - ``axi_rst_logic_n``
+     - ``axi_rst_clk_n`` and the same signal delayed by four ``clk``
+       flip-flops, ANDed
+     - every AXI register
 
 The valid and ready outputs are ``csi_ready``, ``fb_ready`` and
 ``res_valid`` in the core domain, and ``s_axi_awready``, ``s_axi_wready``,
@@ -650,13 +650,14 @@ Divider hold
 The divider is held while ``rst_core_n`` and ``axi_rst_clk_n`` are both
 asserted, which is the power-on case, so either domain can be reset alone
 without stopping the other's clock. Releasing either reset restarts the
-divider. The hold takes two ``clk`` edges to assert after the later of the
-two resets, and the divider toggles on both, so at least one ``axi_clk``
-rising edge falls after the AXI reset has asserted. The first plain flip-flop
-after ``axi_rst_sync_n`` therefore holds the asserted value while the clock is
-stopped, ``axi_rst_logic_n`` is asserted from the first edge after the
-restart, and the AXI registers are cleared by the first ``axi_clk`` edges
-after the restart. The divider must not be held any sooner than this.
+divider. The AXI registers take their synchronous reset ``axi_rst_logic_n``
+from ``clk`` flip-flops, which never stop, so it is defined while the divider
+is held, also in a four-state simulation from power-up. Its release trails
+the release of ``axi_rst_clk_n``, and so the restart of the divider, by four
+``clk`` cycles, which holds it asserted over at least one ``axi_clk`` rising
+edge after the restart. The AXI registers are therefore cleared before any
+AXI output shows ready. The path from these flip-flops to the AXI registers is
+a synchronous crossing from ``clk`` to the divided clock and is timed.
 
 START after a reset
 -------------------
@@ -697,9 +698,9 @@ below, counted in ``clk`` edges from the assertion.
    * - AXI valid and ready outputs low
      - 0, through the asynchronous gate
    * - ``axi_rst_logic_n`` asserted
-     - at most 4
+     - 2
    * - AXI registers cleared
-     - at most 6
+     - at most 4
    * - ``axi_rst_clk_n`` asserted, ``axi_live`` cleared
      - 2 and 3
 

@@ -14,7 +14,7 @@ module top_reset (
 );
 
   logic       core_stage_q;
-  logic       axi_stage_q;
+  logic [3:0] axi_release_q;
   logic       axi_rst_clk_sync_n;
   logic       axi_clk_stage_q;
   logic       axi_rst_clk_n;
@@ -41,11 +41,6 @@ module top_reset (
     .rst_out_n (axi_rst_sync_n)
   );
 
-  always_ff @(posedge axi_clk) begin
-    axi_stage_q     <= axi_rst_sync_n;
-    axi_rst_logic_n <= axi_stage_q;
-  end
-
   // axi reset seen on clk
   mus_reset_sync u_axi_clk_sync (
     .clk       (clk),
@@ -57,6 +52,15 @@ module top_reset (
     axi_clk_stage_q <= axi_rst_clk_sync_n;
     axi_rst_clk_n   <= axi_clk_stage_q;
   end
+
+  // The AXI registers take their reset from clk, which never stops, so it is
+  // defined while the divider is held. Its release trails the divider's
+  // restart by 4 cycles, so at least one axi_clk edge clears them first.
+  always_ff @(posedge clk) begin
+    axi_release_q <= {axi_release_q[2:0], axi_rst_clk_n};
+  end
+
+  assign axi_rst_logic_n = axi_rst_clk_n & axi_release_q[3];
 
   // The divider stops only while both resets are asserted. The AXI registers
   // are then cleared by the first axi_clk edges after either release.
