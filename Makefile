@@ -32,11 +32,13 @@ build/lib/.copied:
 	done
 	touch $@
 
-FLOW_LIB := flow/platform.tcl $(wildcard flow/lib/*.tcl)
+TIMED := /usr/bin/time -f "%e s, %M kB peak" -o
+FLOW_LIB := flow/platform.tcl flow/lib/stage.tcl flow/lib/floorplan.tcl flow/lib/constraints.tcl
 
 # openroad run: level, script, log name, more environment
 run_openroad = mkdir -p build/$(1)/logs build/$(1)/reports && \
-  LEVEL=$(1) $(4) openroad -exit -no_init -threads $(NUM_CORES) $(2) > build/$(1)/logs/$(3).log 2>&1 || \
+  LEVEL=$(1) $(4) $(TIMED) build/$(1)/logs/$(3).time \
+  openroad -exit -no_init -threads $(NUM_CORES) $(2) > build/$(1)/logs/$(3).log 2>&1 || \
   { tail -30 build/$(1)/logs/$(3).log; exit 1; }
 run_stage = $(call run_openroad,$(1),flow/$(1)/$(2).tcl,$(2))
 check_level = LEVEL=$(1) $(2) openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | \
@@ -45,7 +47,8 @@ check_level = LEVEL=$(1) $(2) openroad -exit -no_init scripts/check_floorplan.tc
 define level_rules
 build/$(1)/synth.v: $(call hash,rtl/$(1).sv flow/$(1)/synth.tcl flow/platform.tcl flow/lib/synth.tcl) build/lib/.copied
 	mkdir -p build/$(1)/logs
-	yosys -q -c flow/$(1)/synth.tcl -l build/$(1)/logs/synth.log > /dev/null || \
+	$(TIMED) build/$(1)/logs/synth.time yosys -q -c flow/$(1)/synth.tcl -l build/$(1)/logs/synth.log \
+	  > /dev/null || \
 	  { tail -30 build/$(1)/logs/synth.log; exit 1; }
 	sed -n 's|.*build/hash/\(.*\)\.md5$$$$|\1|p' build/$(1)/synth.d | while read file; do \
 	  mkdir -p build/hash/$$$$(dirname $$$$file); md5sum $$$$file > build/hash/$$$$file.md5; done
@@ -85,8 +88,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 
 build/mus_top/floorplan.odb: $(call hash,$(foreach level,$(PARTITIONS),build/$(level)/$(level).lef))
 build/mus_top/place.odb: $(call hash,$(foreach level,$(PARTITIONS),build/$(level)/$(level)_slow.lib))
-abstracts: $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef build/$(level)/$(level)_slow.lib \
-  build/$(level)/$(level)_fast.lib)
+abstracts: $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef \
+  $(foreach view,slow typical fast,build/$(level)/$(level)_$(view).lib))
 
 synth-all: $(foreach level,$(LEVELS),synth-$(level))
 floorplan-all: $(foreach level,$(LEVELS),floorplan-$(level))
@@ -106,3 +109,4 @@ check-floorplan-damaged: build/sig_bank/place.odb
 
 clean:
 	rm -rf build/lib build/hash build/check $(addprefix build/,$(LEVELS))
+include checks.mk

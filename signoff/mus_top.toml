@@ -22,3 +22,9 @@ sdc = ["flow/mus_top/mus_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/mus_top/mus_top.sdc"]
+
+# scan ports: functional mode holds scan_en low, so they only need a budget
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
