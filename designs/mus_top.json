@@ -51,7 +51,9 @@
   "model": "model/mus_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "sig_bank",
+    "correlator"
   ],
   "platform": "asap7",
   "flow": {

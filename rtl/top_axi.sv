@@ -66,6 +66,7 @@ module top_axi (
 
   logic        write_take;
   logic        port_open;
+  logic        port_reset_n_q;
   logic [31:0] byte_mask;
   logic [31:0] read_data;
 
@@ -159,7 +160,13 @@ module top_axi (
   end
 
   // port outputs
-  assign port_open     = axi_rst_sync_n & axi_rst_logic_n;
+  // the port gate takes the timed reset from an axi_clk register, so the
+  // output budget counts from axi_clk and not from the mid-cycle clk edge
+  always_ff @(posedge axi_clk) begin
+    port_reset_n_q <= axi_rst_logic_n;
+  end
+
+  assign port_open     = axi_rst_sync_n & port_reset_n_q;
   assign s_axi_awready = write_ready_q & ~core_block_q & port_open;
   assign s_axi_wready  = write_ready_q & ~core_block_q & port_open;
   assign s_axi_bvalid  = b_valid_q & port_open;

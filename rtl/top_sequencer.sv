@@ -51,6 +51,7 @@ module top_sequencer (
 
   logic        start_take;
   logic        result_accept;
+  logic        pass_end_q;
   logic        setup_issue;
   logic        member_found;
   logic        layer_issue;
@@ -101,8 +102,13 @@ module top_sequencer (
       bank_pick   <= 4'd0;
       corr_start  <= 1'b0;
       pass_done   <= 1'b0;
+      pass_end_q  <= 1'b0;
       pass_count  <= 16'd0;
     end else begin
+      pass_end_q <= result_accept & (subband == 3'd7);
+      if (pass_end_q) begin
+        pass_count <= pass_count + 16'd1;
+      end
       bank_setup <= setup_issue;
       corr_start <= layer_issue;
       for (int b = 0; b < 4; b++) begin
@@ -143,7 +149,6 @@ module top_sequencer (
             if (subband == 3'd7) begin
               state_q    <= IDLE;
               pass_done  <= 1'b1;
-              pass_count <= pass_count + 16'd1;
             end else begin
               state_q <= PREP;
               subband <= subband + 3'd1;

@@ -27,3 +27,12 @@ input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# the banks' macros, which the top's bench simulates around the correlator
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]

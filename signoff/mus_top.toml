@@ -28,3 +28,17 @@ sdc = ["flow/mus_top/mus_top.sdc"]
 name = "scan_*"
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# hardened partitions; their views are the partitions' own builds
+[[macro]]
+name = "sig_bank"
+
+[[macro]]
+name = "correlator"
+
+# shift mode keeps the functional budgets of every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
