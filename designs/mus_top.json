@@ -44,7 +44,8 @@
       "+test=duplicates +seed=8",
       "+test=races +seed=9",
       "+test=deadlock +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=layers +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -142,6 +142,80 @@ package mus_bench_pkg;
       return put_element('0, e, i, q);
     endfunction
 
+    static function bit [255:0] make_pairs(int elements [16][2]);
+      bit [255:0] sig;
+
+      sig = '0;
+      for (int e = 0; e < 16; e++)
+        sig = put_element(sig, e, elements[e][0], elements[e][1]);
+      return sig;
+    endfunction
+
+    static function int root(int value);
+      int r;
+
+      if (value <= 0)
+        return 0;
+      r = int'($floor($sqrt(real'(value))));
+      while (r * r > value)
+        r--;
+      while ((r + 1) * (r + 1) <= value)
+        r++;
+      return r;
+    endfunction
+
+    // Components of nearly equal size with random signs, the last three solved
+    // for the exact norm. Magnitudes stay at 127 or less, so the signature can
+    // be turned by 90 degrees.
+    static function bit [255:0] make_norm(int norm);
+      int magnitude [32];
+      int elements [16][2];
+      int size;
+      int rest;
+      int left;
+      bit found;
+
+      size = root(norm / 32);
+      found = 1'b0;
+      while (!found) begin
+        rest = norm;
+        for (int k = 0; k < 29; k++) begin
+          magnitude[k] = size + $urandom_range(10) - 5;
+          if (magnitude[k] > 127)
+            magnitude[k] = 127;
+          if (magnitude[k] < 0)
+            magnitude[k] = 0;
+          rest -= magnitude[k] * magnitude[k];
+        end
+        for (int x = 127; x >= 0 && rest >= 0 && !found; x--)
+          for (int y = x; y >= 0 && !found; y--) begin
+            left = rest - x * x - y * y;
+            if (left >= 0 && left <= y * y) begin
+              magnitude[31] = root(left);
+              if (magnitude[31] * magnitude[31] == left) begin
+                magnitude[29] = x;
+                magnitude[30] = y;
+                found = 1'b1;
+              end
+            end
+          end
+      end
+
+      for (int k = 0; k < 32; k++)
+        elements[k / 2][k % 2] = ($urandom_range(1) == 1) ? -magnitude[k] : magnitude[k];
+      return make_pairs(elements);
+    endfunction
+
+    // multiplied by j: (i, q) becomes (-q, i)
+    static function bit [255:0] turn(bit [255:0] sig);
+      bit [255:0] turned;
+
+      turned = '0;
+      for (int e = 0; e < 16; e++)
+        turned = put_element(turned, e, -int'($signed(sig[16 * e + 8 +: 8])), int'($signed(sig[16 * e +: 8])));
+      return turned;
+    endfunction
+
     static function int norm(bit [255:0] sig);
       int norm;
 
@@ -151,6 +225,28 @@ package mus_bench_pkg;
         norm += int'($signed(sig[16 * e + 8 +: 8])) * int'($signed(sig[16 * e + 8 +: 8]));
       end
       return norm;
+    endfunction
+
+    // squared magnitude of the inner product
+    static function longint power(bit [255:0] member, bit [255:0] candidate);
+      longint ip_i;
+      longint ip_q;
+      longint m_i;
+      longint m_q;
+      longint c_i;
+      longint c_q;
+
+      ip_i = 0;
+      ip_q = 0;
+      for (int e = 0; e < 16; e++) begin
+        m_i = longint'($signed(member[16 * e +: 8]));
+        m_q = longint'($signed(member[16 * e + 8 +: 8]));
+        c_i = longint'($signed(candidate[16 * e +: 8]));
+        c_q = longint'($signed(candidate[16 * e + 8 +: 8]));
+        ip_i += m_i * c_i + m_q * c_q;
+        ip_q += m_i * c_q - m_q * c_i;
+      end
+      return ip_i * ip_i + ip_q * ip_q;
     endfunction
 
   endclass
@@ -209,6 +305,15 @@ package mus_bench_pkg;
       for (int l = 0; l < 8; l++)
         count += int'(result.layer_valid[l]);
       return count;
+    endfunction
+
+    // a user picked in two layers of one subband
+    static function bit repeated(mus_result_t result);
+      for (int l = 0; l < 8; l++)
+        for (int k = l + 1; k < 8; k++)
+          if (result.layer_valid[l] && result.layer_valid[k] && result.user[l] == result.user[k])
+            return 1'b1;
+      return 1'b0;
     endfunction
 
     static function bit picked(mus_result_t result, int user);

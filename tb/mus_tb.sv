@@ -505,6 +505,8 @@ module mus_tb;
         $display("  or       %s", results::text(expected[i]));
       $display("  got      %s", results::text(actual));
     end
+    if (results::repeated(actual))
+      fail($sformatf("subband %0d result holds one user in two layers: %s", next_subband, results::text(actual)));
     if (require_full_layers && expected[0].layer_valid != 8'hFF)
       fail($sformatf("stimulus: subband %0d does not fill 8 layers", next_subband));
     pass_results[next_subband] = actual;
@@ -1663,9 +1665,7 @@ module mus_tb;
     pair_elements = '{'{20, 12}, '{16, 12}, '{23, 3}, '{13, 7}, '{18, 4}, '{14, 10}, '{12, 5}, '{19, 4},
                       '{18, 9}, '{12, 0}, '{14, 9}, '{12, 4}, '{23, 5}, '{20, 11}, '{21, 6}, '{12, 14}};
     pair_member = signatures::make_uniform(18, 6);
-    pair_candidate = '0;
-    for (int e = 0; e < 16; e++)
-      pair_candidate = signatures::put_element(pair_candidate, e, pair_elements[e][0], pair_elements[e][1]);
+    pair_candidate = signatures::make_pairs(pair_elements);
     if (signatures::norm(pair_member) != 5760 || signatures::norm(pair_candidate) != 5760)
       fail("stimulus: pair norms are not 5760");
     send_csi(20, 4, 4000, pair_member);
@@ -1747,6 +1747,14 @@ module mus_tb;
   // duplicated signatures under two user numbers: the duplicate is never picked
   task automatic test_duplicates();
     bit [255:0] alternating;
+    bit [255:0] large_sig;
+    bit [255:0] near;
+    bit [255:0] near_copy;
+    int         large_norms [5];
+    int         large_members [5];
+    int         large_copies [5];
+    int         near_elements [16][2];
+    longint     near_power;
 
     cycle_limit = 30000;
     power_on();
@@ -1770,6 +1778,38 @@ module mus_tb;
     send_csi(26, 4, 4000, signatures::make_uniform(10, 6));
     send_csi(58, 4, 3500, signatures::make_uniform(20, 12));
     send_csi(27, 4, 80, alternating);
+
+    // large norms, where L(N^2) - 2 L(N) is -1, so that the exact test alone
+    // excludes the turned copy; three pairs in subband 0 and two in subband 5
+    large_norms = '{364725, 429798, 345897, 463681, 190525};
+    large_members = '{0, 33, 66, 12, 45};
+    large_copies = '{97, 2, 35, 109, 76};
+    foreach (large_norms[i]) begin
+      large_sig = signatures::make_norm(large_norms[i]);
+      if (signatures::norm(large_sig) != large_norms[i]
+          || mus_model::log2q(64'(signatures::power(large_sig, large_sig))) != 2 * mus_model::log2q(64'(large_norms[i])) - 1)
+        fail($sformatf("stimulus: the signature of norm %0d does not give n = 1", large_norms[i]));
+      send_csi(large_members[i], (i < 3) ? 0 : 5, 4000 - 200 * i, large_sig);
+      send_csi(large_copies[i], (i < 3) ? 0 : 5, 3900 - 200 * i, signatures::turn(large_sig));
+    end
+
+    // nearly parallel, P below Nc Nm but L(P) = L(Nc) + L(Nm), so n = 0
+    near_elements = '{'{51, -31}, '{-2, -31}, '{83, -34}, '{27, -16}, '{-85, 16}, '{52, 74}, '{-65, -43}, '{71, -15},
+                      '{-60, -5}, '{38, 18}, '{39, 81}, '{-42, -13}, '{-18, 60}, '{37, 39}, '{10, 60}, '{-82, 32}};
+    near = signatures::make_pairs(near_elements);
+    near_elements[7][0] = 72;
+    near_copy = signatures::make_pairs(near_elements);
+    near_power = signatures::power(near, near_copy);
+    if (near_power == longint'(signatures::norm(near)) * longint'(signatures::norm(near_copy))
+        || mus_model::log2q(64'(near_power)) != mus_model::log2q(64'(signatures::norm(near)))
+                                               + mus_model::log2q(64'(signatures::norm(near_copy))))
+      fail("stimulus: the nearly parallel pair does not give n = 0");
+    send_csi(77, 6, 4000, near);
+    send_csi(44, 6, 3900, near_copy);
+
+    // full scale in every element, so that P is 2^38
+    send_csi(108, 7, 4000, signatures::make_uniform(-128, -128));
+    send_csi(13, 7, 3900, signatures::make_uniform(-128, -128));
     drain_writes();
     run_pass();
 
@@ -1781,6 +1821,102 @@ module mus_tb;
       fail("duplicate: user 89 holds user 25's signature turned by 90 degrees and both were picked");
     if (results::picked(pass_results[4], 26) && results::picked(pass_results[4], 58))
       fail("duplicate: user 58 holds twice user 26's signature and both were picked");
+    foreach (large_norms[i])
+      if (results::picked(pass_results[(i < 3) ? 0 : 5], large_members[i])
+          && results::picked(pass_results[(i < 3) ? 0 : 5], large_copies[i]))
+        fail($sformatf("duplicate: users %0d and %0d share a signature of norm %0d, turned, and were both picked",
+                       large_members[i], large_copies[i], large_norms[i]));
+    if (results::picked(pass_results[6], 77) && results::picked(pass_results[6], 44))
+      fail("duplicate: users 77 and 44 give n = 0 and were both picked");
+    if (results::picked(pass_results[7], 108) && results::picked(pass_results[7], 13))
+      fail("duplicate: users 108 and 13 share the full-scale signature and were both picked");
+  endtask
+
+  // Zero signatures give P = 0, so no member derates or excludes them and only
+  // its picked flag keeps a member from being picked again. Every user is
+  // picked that way at a layer below 7 in some subband, over three passes with
+  // a core reset between them to clear the valid bits.
+  localparam int ZERO_GROUPS = 19;
+
+  function automatic int zero_user(int index);
+    return 32 * (index % 4) + (index % 128) / 4;
+  endfunction
+
+  task automatic load_zero_groups(int round);
+    for (int s = 0; s < 8; s++)
+      if (8 * round + s < ZERO_GROUPS)
+        for (int l = 0; l < 8; l++)
+          send_csi(zero_user(7 * (8 * round + s) + l), s, 40000 - 4000 * l, '0);
+  endtask
+
+  task automatic check_zero_groups(int round);
+    int group;
+
+    for (int s = 0; s < 8; s++) begin
+      group = 8 * round + s;
+      if (group < ZERO_GROUPS)
+        for (int l = 0; l < 8; l++)
+          if (!pass_results[s].layer_valid[l] || pass_results[s].user[l] != 7'(zero_user(7 * group + l)))
+            fail($sformatf("layers: zero signatures in subband %0d must be picked by rate, user %0d at layer %0d",
+                           s, zero_user(7 * group + l), l));
+    end
+  endtask
+
+  // P from 2 to 13 against the member of norm 1, so every L(P) has p below 4
+  task automatic load_small_products(int subband);
+    int         users [7] = '{35, 67, 99, 4, 36, 68, 100};
+    int         parts [7][2] = '{'{1, 1}, '{2, 0}, '{2, 1}, '{2, 2}, '{3, 0}, '{3, 1}, '{3, 2}};
+    bit [255:0] sig;
+
+    send_csi(3, subband, 60000, signatures::make_single(0, 1, 0));
+    foreach (users[k]) begin
+      sig = signatures::put_element(signatures::make_single(0, parts[k][0], parts[k][1]), k + 1, 1, 0);
+      send_csi(users[k], subband, 50000 - 3000 * k, sig);
+    end
+  endtask
+
+  // Each pair gives n = 2 and a step of -355, so the last two members reach
+  // the running derate's floor of -2048.
+  function automatic int floor_rate(int layer);
+    return 40000 - 2000 * layer;
+  endfunction
+
+  task automatic load_floor(int subband, int users [8]);
+    for (int k = 0; k < 8; k++)
+      send_csi(users[k], subband, floor_rate(k), signatures::put_element(signatures::make_uniform(20, 0), k, 30, 0));
+  endtask
+
+  // picked flags, small inner products and the derate floor
+  task automatic test_layers();
+    int floor_users [8] = '{98, 66, 34, 97, 65, 33, 2, 1};
+    int expected_metric;
+
+    cycle_limit = 90000;
+    power_on();
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0) begin
+        core_reset(8);
+        cycles(20);
+      end
+      load_zero_groups(round);
+      if (round == 2) begin
+        load_small_products(3);
+        load_floor(4, floor_users);
+        axi_write(MIN_METRIC, 32'h800);
+      end
+      drain_writes();
+      run_pass();
+      check_zero_groups(round);
+    end
+
+    if (pass_results[3].layer_valid != 8'hFF || pass_results[3].user[0] != 7'd3)
+      fail("layers: the small inner products must fill 8 layers after user 3");
+    for (int l = 6; l < 8; l++) begin
+      expected_metric = mus_model::base_metric(16'(floor_rate(l)), AVG_INIT_RESET) - 2048;
+      if (pass_results[4].user[l] != 7'(floor_users[l]) || $signed(pass_results[4].metric[l]) != expected_metric)
+        fail($sformatf("layers: user %0d at layer %0d must be picked with its derate at the floor, metric %0d",
+                       floor_users[l], l, expected_metric));
+    end
   endtask
 
   // requests that meet
@@ -2032,6 +2168,7 @@ module mus_tb;
       "races":          test_races();
       "deadlock":       test_deadlock();
       "registers":      test_registers();
+      "layers":         test_layers();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
