@@ -183,6 +183,9 @@ budget as a data input. Cycle numbers count rising edges of ``clk``.
      - 1, 7, 12, 1, 1
      - derate step of one candidate
 
+``rq_user`` and ``rq_subband`` are undefined while ``rq_valid`` is low, and
+every receiver of a request looks at them only with ``rq_valid``.
+
 Pipeline
 ========
 
