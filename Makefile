@@ -110,3 +110,5 @@ check-floorplan-damaged: build/sig_bank/place.odb
 clean:
 	rm -rf build/lib build/hash build/check $(addprefix build/,$(LEVELS))
 include checks.mk
+include flow/backend.mk
+include flow/top_backend.mk

@@ -16,6 +16,7 @@ proc corner_libs {corner} {
 
 set slow_libs [corner_libs SS]
 set fast_libs [corner_libs FF]
+set typical_libs [corner_libs TT]
 set flop_lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 set sram_masters {fakeram_256x128 fakeram_256x64}
 set sram_libs [lmap master $sram_masters { string cat $lib_dir/$master.lib }]

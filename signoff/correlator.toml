@@ -36,3 +36,13 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is a port of every partition so that the LEF and RTL agree; only the top's clock mux reads it"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode selects the divided AXI clock at the top; a partition has no divided clock, and its port stands for the common test interface"

@@ -15,6 +15,19 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# hardened partitions, from their own routed runs
+[[macro]]
+name = "sig_bank"
+lef = "build/sig_bank/sig_bank.lef"
+gds = "build/sig_bank/final.gds"
+lib = { slow = "build/sig_bank/sig_bank_slow.lib", typical = "build/sig_bank/sig_bank_typical.lib", fast = "build/sig_bank/sig_bank_fast.lib" }
+
+[[macro]]
+name = "correlator"
+lef = "build/correlator/correlator.lef"
+gds = "build/correlator/final.gds"
+lib = { slow = "build/correlator/correlator_slow.lib", typical = "build/correlator/correlator_typical.lib", fast = "build/correlator/correlator_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["flow/mus_top/mus_top.sdc"]
@@ -23,22 +36,78 @@ sdc = ["flow/mus_top/mus_top.sdc"]
 name = "shift"
 sdc = ["flow/mus_top/mus_top.sdc"]
 
-# scan ports: functional mode holds scan_en low, so they only need a budget
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the top's flops for their scan twins and stitches 16 chains by location on the placed database; the RTL ties scan_out[15:0] low and leaves scan_in[15:0] unread"
+
+# Scan ports give the tester 40% of the period on either side, and in shift
+# mode the functional ports keep their functional budgets.
 [[timing.port]]
 name = "scan_*"
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# hardened partitions; their views are the partitions' own builds
-[[macro]]
-name = "sig_bank"
-
-[[macro]]
-name = "correlator"
-
-# shift mode keeps the functional budgets of every port
 [[timing.port]]
-name = "*"
+name = "csi_*"
 modes = ["shift"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "fb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# The supply bumps are 16 um pads, each rail's 43.2 um apart across the die
+# (every other M9 strap of the net) and 50 um apart in height, with VDD and
+# VSS columns interleaved. Each pad feeds the strap under it at three points.
+[power]
+sources.VDD = [
+  ["M9", 30.96, 17.5], ["M9", 30.96, 25.0], ["M9", 30.96, 32.5], ["M9", 74.16, 17.5], ["M9", 74.16, 25.0], ["M9", 74.16, 32.5],
+  ["M9", 117.36, 17.5], ["M9", 117.36, 25.0], ["M9", 117.36, 32.5], ["M9", 160.56, 17.5], ["M9", 160.56, 25.0], ["M9", 160.56, 32.5],
+  ["M9", 203.76, 17.5], ["M9", 203.76, 25.0], ["M9", 203.76, 32.5], ["M9", 246.96, 17.5], ["M9", 246.96, 25.0], ["M9", 246.96, 32.5],
+  ["M9", 30.96, 67.5], ["M9", 30.96, 75.0], ["M9", 30.96, 82.5], ["M9", 74.16, 67.5], ["M9", 74.16, 75.0], ["M9", 74.16, 82.5],
+  ["M9", 117.36, 67.5], ["M9", 117.36, 75.0], ["M9", 117.36, 82.5], ["M9", 160.56, 67.5], ["M9", 160.56, 75.0], ["M9", 160.56, 82.5],
+  ["M9", 203.76, 67.5], ["M9", 203.76, 75.0], ["M9", 203.76, 82.5], ["M9", 246.96, 67.5], ["M9", 246.96, 75.0], ["M9", 246.96, 82.5],
+  ["M9", 30.96, 117.5], ["M9", 30.96, 125.0], ["M9", 30.96, 132.5], ["M9", 74.16, 117.5], ["M9", 74.16, 125.0], ["M9", 74.16, 132.5],
+  ["M9", 117.36, 117.5], ["M9", 117.36, 125.0], ["M9", 117.36, 132.5], ["M9", 160.56, 117.5], ["M9", 160.56, 125.0], ["M9", 160.56, 132.5],
+  ["M9", 203.76, 117.5], ["M9", 203.76, 125.0], ["M9", 203.76, 132.5], ["M9", 246.96, 117.5], ["M9", 246.96, 125.0], ["M9", 246.96, 132.5],
+  ["M9", 30.96, 167.5], ["M9", 30.96, 175.0], ["M9", 30.96, 182.5], ["M9", 74.16, 167.5], ["M9", 74.16, 175.0], ["M9", 74.16, 182.5],
+  ["M9", 117.36, 167.5], ["M9", 117.36, 175.0], ["M9", 117.36, 182.5], ["M9", 160.56, 167.5], ["M9", 160.56, 175.0], ["M9", 160.56, 182.5],
+  ["M9", 203.76, 167.5], ["M9", 203.76, 175.0], ["M9", 203.76, 182.5], ["M9", 246.96, 167.5], ["M9", 246.96, 175.0], ["M9", 246.96, 182.5],
+  ["M9", 30.96, 217.5], ["M9", 30.96, 225.0], ["M9", 30.96, 232.5], ["M9", 74.16, 217.5], ["M9", 74.16, 225.0], ["M9", 74.16, 232.5],
+  ["M9", 117.36, 217.5], ["M9", 117.36, 225.0], ["M9", 117.36, 232.5], ["M9", 160.56, 217.5], ["M9", 160.56, 225.0], ["M9", 160.56, 232.5],
+  ["M9", 203.76, 217.5], ["M9", 203.76, 225.0], ["M9", 203.76, 232.5], ["M9", 246.96, 217.5], ["M9", 246.96, 225.0], ["M9", 246.96, 232.5],
+]
+sources.VSS = [
+  ["M9", 6.16, 17.5], ["M9", 6.16, 25.0], ["M9", 6.16, 32.5], ["M9", 49.36, 17.5], ["M9", 49.36, 25.0], ["M9", 49.36, 32.5],
+  ["M9", 92.56, 17.5], ["M9", 92.56, 25.0], ["M9", 92.56, 32.5], ["M9", 135.76, 17.5], ["M9", 135.76, 25.0], ["M9", 135.76, 32.5],
+  ["M9", 178.96, 17.5], ["M9", 178.96, 25.0], ["M9", 178.96, 32.5], ["M9", 222.16, 17.5], ["M9", 222.16, 25.0], ["M9", 222.16, 32.5],
+  ["M9", 6.16, 67.5], ["M9", 6.16, 75.0], ["M9", 6.16, 82.5], ["M9", 49.36, 67.5], ["M9", 49.36, 75.0], ["M9", 49.36, 82.5],
+  ["M9", 92.56, 67.5], ["M9", 92.56, 75.0], ["M9", 92.56, 82.5], ["M9", 135.76, 67.5], ["M9", 135.76, 75.0], ["M9", 135.76, 82.5],
+  ["M9", 178.96, 67.5], ["M9", 178.96, 75.0], ["M9", 178.96, 82.5], ["M9", 222.16, 67.5], ["M9", 222.16, 75.0], ["M9", 222.16, 82.5],
+  ["M9", 6.16, 117.5], ["M9", 6.16, 125.0], ["M9", 6.16, 132.5], ["M9", 49.36, 117.5], ["M9", 49.36, 125.0], ["M9", 49.36, 132.5],
+  ["M9", 92.56, 117.5], ["M9", 92.56, 125.0], ["M9", 92.56, 132.5], ["M9", 135.76, 117.5], ["M9", 135.76, 125.0], ["M9", 135.76, 132.5],
+  ["M9", 178.96, 117.5], ["M9", 178.96, 125.0], ["M9", 178.96, 132.5], ["M9", 222.16, 117.5], ["M9", 222.16, 125.0], ["M9", 222.16, 132.5],
+  ["M9", 6.16, 167.5], ["M9", 6.16, 175.0], ["M9", 6.16, 182.5], ["M9", 49.36, 167.5], ["M9", 49.36, 175.0], ["M9", 49.36, 182.5],
+  ["M9", 92.56, 167.5], ["M9", 92.56, 175.0], ["M9", 92.56, 182.5], ["M9", 135.76, 167.5], ["M9", 135.76, 175.0], ["M9", 135.76, 182.5],
+  ["M9", 178.96, 167.5], ["M9", 178.96, 175.0], ["M9", 178.96, 182.5], ["M9", 222.16, 167.5], ["M9", 222.16, 175.0], ["M9", 222.16, 182.5],
+  ["M9", 6.16, 217.5], ["M9", 6.16, 225.0], ["M9", 6.16, 232.5], ["M9", 49.36, 217.5], ["M9", 49.36, 225.0], ["M9", 49.36, 232.5],
+  ["M9", 92.56, 217.5], ["M9", 92.56, 225.0], ["M9", 92.56, 232.5], ["M9", 135.76, 217.5], ["M9", 135.76, 225.0], ["M9", 135.76, 232.5],
+  ["M9", 178.96, 217.5], ["M9", 178.96, 225.0], ["M9", 178.96, 232.5], ["M9", 222.16, 217.5], ["M9", 222.16, 225.0], ["M9", 222.16, 232.5],
+]

@@ -35,3 +35,13 @@ input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is a port of every partition so that the LEF and RTL agree; only the top's clock mux reads it"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode selects the divided AXI clock at the top; a partition has no divided clock, and its port stands for the common test interface"

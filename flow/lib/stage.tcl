@@ -44,12 +44,15 @@ proc open_netlist {level} {
 }
 
 # The database of an earlier stage, with constraints and wire estimates.
+# Constraints are checked wherever every instance has a timing view.
 proc open_stage {level stage args} {
   read_libraries $level {*}$args
   read_db build/$level/$stage.odb
   set_dont_use $::dont_use
   read_sdc flow/$level/$level.sdc
-  check_constraints
+  if {![llength [partitions_of $level]] || "-abstract_timing" in $args} {
+    check_constraints
+  }
   source $::platform_dir/setRC.tcl
 }
 

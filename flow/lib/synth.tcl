@@ -131,6 +131,9 @@ proc report_synthesis {level stat file} {
   set figures [format "%s synth: cells %d (%d without buffers), area %.1f um2 (%.1f without buffers), macros %.1f um2, slvt %.1f%%" \
     $level $cells [expr {$cells - $buffers}] $area [expr {$area - $buffer_area}] $macro_area \
     [expr {100.0 * $slvt / max($cells, 1)}]]
+  if {$slvt > 0.32 * $cells} {
+    append figures ", over the 32% SLVT limit"
+  }
   puts $figures
   set out [open $file w]
   puts $out $figures

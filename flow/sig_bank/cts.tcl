@@ -21,7 +21,9 @@ report_stage $level cts_tree
 
 # setup and hold repair
 free_scan_enable
-repair_both_corners 20 10
+repair_both_corners 30 10
+buffer_inputs BUFx4_ASAP7_75t_R
+detailed_placement
 
 estimate_parasitics -placement
 report_insertion_delay build/$level/reports/cts.insertion

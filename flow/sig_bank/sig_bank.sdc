@@ -12,8 +12,13 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # scan enable: functional, or scan shift at 100 MHz
 set_case_analysis $shift [get_ports scan_en]
 
-# port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+# port drive and load; the timing views are written with the clock port
+# undriven, since write_timing_model would count its drive into every arc
+if {[info exists ::timing_view] && $::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # on-chip variation; the SRAMs have a typical view only

@@ -1,0 +1,89 @@
+source flow/mus_top/setup.tcl
+source flow/lib/backend.tcl
+open_top_stage scan 0
+set_level_layers $top_layer
+estimate_parasitics -placement
+
+# One tree takes the registers and the partitions' clock pins. Each pin
+# counts with the insertion delay of its timing view, so the tree clocks it
+# that much ahead of the top's registers.
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
+  -repair_clock_nets
+detailed_placement
+
+# constraints against the built tree
+set clock_tree_built 1
+read_sdc flow/$level/$level.sdc
+estimate_parasitics -placement
+report_top_latency build/$level/reports/cts_tree.latency
+
+# Mean AXI register latency less mean core register latency, slow corner.
+proc axi_lag {} {
+  estimate_parasitics -placement
+  set core_mean [dict get [lindex [::clock_arrival::measure clk] 2] slow]
+  set axi_mean [dict get [lindex [::clock_arrival::measure axi_clk] 2] slow]
+  return [expr {$axi_mean - $core_mean}]
+}
+
+# The AXI tree hangs behind the divider and the clock mux. Both take the
+# clock at the root, ahead of the core tree, and a chain of buffers after
+# the mux brings the AXI registers level with the core registers. A tap of
+# the right latency inside the core tree lies too far from the divider: its
+# wire undid the gain.
+set block [ord::get_db_block]
+set root [[$block findBTerm clk] getNet]
+[[$block findInst u_clocks.div_q_reg] findITerm CLK] connect $root
+[[$block findInst u_clocks.u_axi_clk_mux] findITerm A1] connect $root
+lassign [[$block findInst u_clocks.u_axi_clk_mux] getLocation] mux_x mux_y
+set mux_location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
+set lag [axi_lag]
+set stages 0
+while {$lag < 0 && $stages < 60} {
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets axi_clk] -location $mux_location \
+    -buffer_name axi_clk_delay_$stages -net_name axi_clk_delay_$stages
+  incr stages
+  set lag [axi_lag]
+}
+puts [format "AXI clock: %d delay stages, AXI registers %.1f ps from the core registers" \
+        $stages [expr {$lag * 1e12}]]
+
+# The forwarded clock's port buffer joins the AXI leaf net nearest the port,
+# so that axi_clk_out switches with the AXI registers and not ahead of them.
+lassign [[$block findBTerm axi_clk_out] getFirstPinLocation] found port_x port_y
+set nearest ""
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_axi_clk_regs [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+  if {$nearest eq "" || $distance < $nearest} {
+    set nearest $distance
+    set leaf [[$inst findITerm Y] getNet]
+  }
+}
+[[$block findInst u_clocks.u_axi_clk_out_buf] findITerm A] connect $leaf
+puts "u_clocks.u_axi_clk_out_buf/A joins [$leaf getName]"
+detailed_placement
+estimate_parasitics -placement
+report_top_latency build/$level/reports/cts_balanced.latency
+report_stage $level cts_tree
+
+# setup and hold repair
+free_scan_enable
+skip_axi_hold
+
+# Hold repair needs thousands of buffers here, for scan links between gated
+# branches and for the partitions' outputs, and may stop at its cap. It then
+# leaves the rest to the repair on global routes rather than end the run.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose} message]} {
+  puts "hold repair stopped: $message"
+}
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_top_latency build/$level/reports/cts.latency
+report_stage $level cts
+save_stage $level cts

@@ -1,0 +1,271 @@
+====
+Runs
+====
+
+Every figure is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps
+setup uncertainty unless the column says otherwise. Placement figures use
+ideal clocks and estimated wires; global-route figures use the built clock
+tree and global-route parasitics. The fakeram macros have a typical view
+only, so every slack that includes a macro arc is an estimate. Utilization is
+cells and macros over the core.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2, cells)
+     - commit
+   * - synth-1
+     - sig_bank
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,498 (10,548 cells)
+     - 5c7dc6d
+   * - synth-1
+     - correlator
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,518 (27,104 cells)
+     - 5c7dc6d
+   * - synth-1
+     - mus_top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,819 (11,012 cells)
+     - 5c7dc6d
+   * - place-1
+     - sig_bank
+     - placement
+     - +60.7
+     - 0
+     - not timed
+     -
+     -
+     - 1,574 (12,808 cells), 56.9%
+     - 5c7dc6d
+   * - place-1
+     - correlator
+     - placement
+     - +43.0
+     - 0
+     - not timed
+     -
+     -
+     - 3,521 (27,708 cells), 62.1%
+     - 5c7dc6d
+   * - place-1
+     - mus_top
+     - placement
+     - +45.0
+     - 0
+     - not timed
+     -
+     -
+     - 1,947 (14,553 cells), 77.1% with partitions
+     - 5c7dc6d
+   * - place-2
+     - mus_top
+     - placement
+     - -315.2
+     - -1,531
+     - not timed
+     -
+     -
+     - as place-1
+     - b4a9cbb
+   * - grt-1
+     - sig_bank
+     - global route
+     - +10.4
+     - 0
+     - see record
+     - 0
+     -
+     - 2,011 (14,542 cells), 61.7%
+     - 2c661a0
+   * - route-1
+     - sig_bank
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 31 after 13 iterations
+     -
+     - 2c661a0
+   * - route-2
+     - sig_bank
+     - routed, filled, GDS
+     - -2.5 (extracted)
+     - -4.9
+     - not yet signed
+     - 0
+     - 0 router markers
+     - 2,011 (14,542 cells), 61.7%
+     - 5d7d49a
+   * - route-1
+     - correlator
+     - routed, filled, GDS
+     - +105.9 (extracted)
+     - 0
+     - see corr-signoff-1
+     - 0
+     - 0 router markers
+     - 3,894 (28,817 cells), 68.7%
+     - a4e778e
+   * - corr-signoff-1
+     - correlator
+     - whole sign-off run
+     - -3.5
+     - -4.1
+     - +7.3
+     - 0
+     - DRC and LVS pass
+     - 3,861 (cells), core 5,671
+     - a4e778e
+   * - grt-1
+     - mus_top
+     - global route
+     - +12.2
+     - 0
+     - -193.2 SS, -134.6 FF
+     - 0
+     -
+     - 3,179 (23,960 cells), 79.1% with partitions
+     - a4e778e
+   * - route-1
+     - mus_top
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 28,213 after iteration 0
+     -
+     - a4e778e
+
+Records
+=======
+
+First synthesis and the lane count
+----------------------------------
+
+The first synthesis of every level (run synth-1) gave 10,548 cells for the
+bank, 27,104 for the correlator at 8 lanes and 11,012 for the top, 80,308 for
+the whole engine with four banks. A trial synthesis of the correlator at 16
+lanes gave 42,803 generic cells, so 8 lanes lies nearest the planned 25,000
+cells, and the workload run's ``FIGURE pass_cycles 16987`` keeps the pass
+within 20,000 cycles. ``LANES`` stays 8. The bank came out smaller than the
+planned 18,000 cells, so its outline was recomputed from the synthesized area
+at 56% (90.744 x 103.14 um), and the correlator's at 62% (58.344 x 103.14
+um). The die stays at 254.016 x 238.14 um (aspect 1.07).
+
+Placement of every level
+------------------------
+
+Run place-1 placed all three levels at positive slack. The deepest paths are
+the correlator's lane multiplies (19 to 22 gates,
+``u_inner_product.member_group[90]_reg`` to
+``g_lane[5].u_lane.product_qi[12]_reg``, +44.6 ps) and the bank's norm
+squarer (20 gates, +64.7 ps). SLVT shares after placement were 3.9% (bank),
+21.3% (correlator) and 4.4% (top), against the limit of 32%.
+
+AXI outputs after the reset change
+----------------------------------
+
+Run place-2 of the top failed setup by 315 ps on every AXI valid and ready
+output. The four-state netlist simulation had shown ``csi_ready``,
+``fb_ready`` and ``res_valid`` unknown after power-up, because the AXI
+reset's timed stages were clocked by ``axi_clk``, which stands still while
+both resets are held. The fix moved those stages to ``clk``, and the AXI port
+gate then took a ``clk`` register launched in the middle of an ``axi_clk``
+cycle, leaving no time in the 1.0 ns output budget::
+
+  u_reset.axi_rst_clk_n_reg (clk) -> port_open -> s_axi_arready  slack -315.2
+
+The gate now takes an ``axi_clk`` register of the timed AXI reset (commit
+a4e778e). The same commit moved the ``PASS_COUNT`` increment behind a
+registered end-of-pass pulse, which removed the only other negative path,
+``res_ready`` to ``pass_count[15]_reg`` (7 gates, -16 ps).
+
+Bank routing
+------------
+
+Run route-1 of the bank reached 31 router violations after 13 iterations in
+70 minutes and was stopped as not converging fast enough::
+
+  [INFO DRT-0195] Start 11th guides tiles iteration.
+  [INFO DRT-0199]   Number of violations = 46.
+  [INFO DRT-0195] Start 12th guides tiles iteration.
+  [INFO DRT-0199]   Number of violations = 31.
+
+The second run (route-2), from a global route with the same placement,
+converged to no marker in 60 minutes at 8 threads (9.4 GB peak). After fill
+and extraction the bank misses setup by 2.5 ps at SS on two endpoints, which
+is left for the ECO stage.
+
+Correlator to GDS and its sign-off run
+--------------------------------------
+
+The correlator routed with no marker in 25 minutes at 4 threads (run
+route-1), and its first fill stopped on the SLVT rows::
+
+  [ERROR DPL-0050] No fillers found for SLVTN.
+
+The fill now takes the SLVT fillers too. Its whole sign-off run
+(corr-signoff-1) passed DRC, LVS, equivalence, gate simulation, mutants,
+coverage, power (14.1 mW), IR drop, clocks, crossings and routing, and failed
+three checks::
+
+  FAIL  structure    fail unread_input: test_mode
+  FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+  FAIL  slack        fail setup/func/SS: -0.003495 ns, member_norm[12]_reg/QN to
+                     u_parallel.low_high[19]_reg/D; 2 of 5515 endpoints miss
+
+``test_mode`` is a port of every partition so that its LEF and RTL agree,
+and is now listed as an allowed unread input. A first ECO on the routed
+database inserted the reset port's buffer and resized two cells of the
+failing paths (the flow's timer, aiming 30 ps above zero, found 3 endpoints),
+then rerouted incrementally. Its detailed route showed 487,511 markers at 60%
+of the first iteration, so the incremental global route had not kept the old
+guides of the untouched nets, and the run was stopped. The next attempt
+follows the flow's order for an ECO (global route started incrementally
+before the edits, wires destroyed only on the touched nets) on a copy of the
+database, and checks the guide count before detailed routing.
+
+Top back end
+------------
+
+The top was scanned (16 chains of 265 to 266 flops), clocked and globally
+routed with the partitions' placement abstracts (run grt-1): no overflow and
++12.2 ps setup, but hold missed by 193 ps at SS and 135 ps at FF, each corner
+timed alone. Three causes were found. The placement abstracts give the bank a
+clock-tree delay of 311 to 436 ps against its real 214 ps, so the top's tree
+carried about 450 ps of delay buffers and hold repair stopped at its buffer
+cap (3,767 misses left). In the global-route session the constraints were
+read before the partitions' views, so repair never saw the worst hold misses
+(``u_corr`` to ``bank_rq_user``, -160.6 ps). With both corners in one
+session the divided and forwarded clocks keep one corner's latency at both.
+The first detailed route (route-1) left 28,213 markers after its first
+iteration of 21 minutes and was stopped. The next run takes the partitions'
+routed views, reads them before the constraints, and repairs hold in a
+fast-corner session.

@@ -20,11 +20,49 @@ interface [doc/interface.rst](doc/interface.rst), the review table
 
 ## Targets and results
 
-STATUS_TABLE
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | sig_bank +10.4 ps (global route), correlator +105.9 ps (routed, extracted), mus_top +12.2 ps (global route, partitions as abstracts) | grt-1, route-1, see runs/runs.rst |
+| pass over 128 users, 8 subbands, 8 layers | 20,000 cycles | 16,987 cycles (`FIGURE pass_cycles`) | bench, a4e778e |
+| read latency, every bank | 8 cycles, identical | 8 cycles for each of the four banks (netlist simulation of the synthesized netlists) | scripts/read_latency.sh, b4a9cbb |
+| cells (sig_bank, correlator, mus_top) | 36,000, 50,000, 22,000 | 10,548, 27,104, 11,012 after synthesis | synth-1, 5c7dc6d |
+| utilization at placement | bank 56%, correlator 62% | 56.9%, 62.1% | place-1, 5c7dc6d |
+| SLVT share, each level | at most 32% | bank 3.9%, correlator 21.3%, top 4.4% (placed) | place-1, 5c7dc6d |
+| scan chains | within a level, at most 300 flops | bank 8 chains, correlator 12, top 16 of 265 to 266 flops | scan stage |
+| die outline | aspect at most 1.3 | 254.016 x 238.14 um, aspect 1.07 | place-1 |
+| static IR drop, top share | 2% | 5.33% VDD, 7.73% VSS at a 50 um bump pitch (placed grid, not met) | scripts/ir_top.tcl |
+| testbench, coverage, mutants | BENCH PASS, 90% lines and branches, 26 of 30 and 14 of 20 | 11 runs pass in 24 s; 99.7% lines and branches; 30 of 30 and 18 of 20 at the top | signoff --only function, a4e778e |
 
 ## Status
 
-STATUS_TEXT
+The design is **not signed off**. What stands:
+
+- The specification, interface, review table, reference model, RTL of every
+  level and the self-checking testbench are complete. The testbench's 12 runs
+  pass on the RTL in about 3 s of simulation, with 99% of lines and branches
+  covered at every level and the mutant bars met at every level.
+- **RTL freeze.** The RTL is frozen at this landing. The die is 254.016 x
+  238.14 um (aspect 1.07). Each bank is 90.744 x 103.14 um at 56.9%
+  utilization after placement, the correlator 58.344 x 103.14 um at 62.1%.
+  Later changes go in as ECOs.
+- The correlator is routed, filled and streamed to GDS with its views, and a
+  whole sign-off run passed every check but setup slack (-3.5 ps at SS on 2
+  endpoints), the reset port's input buffer, and the record (run
+  corr-signoff-1 in runs/runs.rst). A first ECO for both misses failed in its
+  incremental reroute and is recorded there.
+- The bank is routed to GDS; its whole sign-off run has not been made yet.
+- The top is placed, scanned, clocked and globally routed with the partitions'
+  placement abstracts (no overflow, +12.2 ps setup, hold not met at -193 ps
+  SS and -135 ps FF). Detailed routing did not finish, so the top has no GDS,
+  no views and no sign-off run.
+- The top's own static IR-drop check fails (5.33% VDD, 7.73% VSS against 2%
+  at a 50 um bump pitch); the M7 straps that feed the correlator are the
+  bottleneck.
+- Not written yet: the scan shift simulation through every chain and the
+  clock-pin slew, latency and skew report across both levels. Flat timing has
+  run only on the synthesized netlists, without parasitics.
+
+Every miss stands in [signoff/pending](signoff/pending) with its figure.
 
 ## Use
 
