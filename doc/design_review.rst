@@ -28,7 +28,7 @@ interface".
      - A CSI write to an entry whose valid bit is clear writes ``AVG_INIT``
        as the average. Feedback to such an entry is accepted and dropped.
      - gate simulation from random and all-ones macro contents, runs
-       ``reset_core`` and ``corner``
+       ``core_reset`` and ``corners``
    * - DR-02
      - With both resets asserted the divider stopped ``axi_clk``, so the AXI
        registers, reset synchronously, kept ``s_axi_bvalid`` and
@@ -39,7 +39,7 @@ interface".
        ``clk``, so either release restarts it. The AXI reset stays asserted
        through the first edges after the restart. Valid and ready outputs are
        gated by the asynchronously asserted reset.
-     - runs ``reset_both`` with each release order, four-state simulation
+     - runs ``both_resets`` with each release order, four-state simulation
    * - DR-03
      - Layer 0 ignored eligibility. With CSI written only for users 0 to 9 of
        subband 0, subband 1 picked an unwritten user from random PF words and
@@ -48,7 +48,7 @@ interface".
      - serious
      - Setup applies the valid bit, the mask and ``MIN_METRIC``. With no
        eligible user every layer of the result is invalid and no layer runs.
-     - run ``corner``, with subbands of 0, 1 and 7 eligible users
+     - run ``corners``, with subbands of 0, 1 and 7 eligible users
    * - DR-04
      - ``rst_n`` asserted between two edges while ``csi_valid`` and
        ``csi_ready`` were high. ``csi_ready`` came from a register with a
@@ -59,7 +59,7 @@ interface".
      - Every valid and ready output is gated by its domain's asynchronously
        asserted reset in one gate after its port register, within the output
        budget.
-     - runs ``reset_core``, ``reset_axi`` and ``reset_both``, each reset
+     - runs ``core_reset``, ``axi_reset`` and ``both_resets``, each reset
        asserted with valid and ready high
    * - DR-05
      - A candidate with the signature of the member under another user
@@ -67,9 +67,11 @@ interface".
        orthogonal candidate at -20, so a user that cannot be separated from
        the member was picked.
      - moderate
-     - A candidate whose derate reaches the end of the table is excluded for
-       the rest of the subband.
-     - run ``corner``, with a signature duplicated under two user numbers
+     - A candidate parallel to a member, by the exact test P = Nc Nm or by
+       reaching the end of the derate table, is excluded for the rest of the
+       subband.
+     - runs ``corners`` and ``duplicates``, with signatures duplicated and
+       turned under two user numbers
    * - DR-06
      - With a 24-bit integer average and ``PF_SHIFT`` 7, zero-rate feedback
        took the average to 0, and a later grant of 100 added
@@ -79,7 +81,7 @@ interface".
      - The average keeps 4 fraction bits, the update rounds and moves at
        least one step toward the rate, and the average never falls below one
        step.
-     - run ``corner``, with long zero-rate feedback followed by grants
+     - run ``corners``, with long zero-rate feedback followed by grants
    * - DR-07
      - Setup reads 32 PF words back to back, so a bank holding a feedback
        update had no free macro cycle for 32 cycles, against the promise of
@@ -131,7 +133,7 @@ interface".
        timed reset. Only the valid and ready gates use the asynchronously
        asserted reset, so the SoC sees those outputs fall asynchronously, as
        the integration notes state.
-     - runs ``reset_core``, ``reset_axi`` and ``reset_both``, timing of the
+     - runs ``core_reset``, ``axi_reset`` and ``both_resets``, timing of the
        reset paths, the crossing check
    * - DR-12
      - Writes to the subband being scheduled were held until the subband
@@ -149,7 +151,7 @@ interface".
      - The core takes ``START`` only when ``axi_live`` is set, that is after
        it has seen the AXI logic reset asserted since the AXI reset began, and
        then released.
-     - run ``reset_both`` with ``START`` set
+     - run ``both_resets`` with ``START`` set
    * - DR-14
      - The linear mantissa of the logarithm excluded users that are far from
        parallel. Norms of 5,760 and an inner product of 5,515 (a true
@@ -160,7 +162,7 @@ interface".
        ``P = Nc Nm`` excludes parallel signatures that the logarithms miss
        by a step, and pairs with a true rho^2 below 0.98 are never excluded.
      - ``scripts/check_log_accuracy.py`` against floating point, run
-       ``corner``
+       ``corners``
    * - DR-15
      - A ``START`` written while only the core was in reset was accepted and
        then lost.
