@@ -226,6 +226,6 @@ points is the SoC's own.
    * - SRAM macros, taken for the drop
      - 32 mW (four banks of 8.0 mW)
    * - total power in the workload run, typical corner
-     - to be filled from the runs
+     - correlator 14.1 mW (run corr-signoff-1); bank and top not yet measured
    * - static drop, top and partitions
      - to be filled from the runs

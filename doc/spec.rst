@@ -594,7 +594,8 @@ tree synthesis of the top treats the partition's ``clk`` pin as one more
 sink. Left alone, the partition's registers would then be late against the
 top's stations by the whole insertion delay of the partition. The insertion
 delay of each partition, from its ``clk`` pin to its registers, is therefore
-measured after its clock tree synthesis (to be measured) and given to the
+measured after its clock tree synthesis (bank 0.215 ns at SS and 0.131 ns
+at FF after its tree, correlator 0.123 ns and 0.076 ns routed) and given to the
 top's clock tree synthesis as the delay behind that pin, so that the top's
 tree reaches the pin early by that amount. The skew that remains at the port
 registers counts against the outside share of the port budget, and flat timing
@@ -758,7 +759,8 @@ and RTL carry the scan ports from the start.
      - 59:48
      - 3,600
 
-The flip-flop count of each level is to be measured at the first synthesis.
+The first synthesis gave about 2,600 flip-flops in a bank, 2,760 in the
+correlator and 4,250 in the top, so the chains hold at most 266 flip-flops.
 The synchronizer stages of ``rst_sync_n``, ``axi_rst_sync_n`` and
 ``axi_rst_clk_n`` are not scanned. The macros are not tested by scan.
 
@@ -774,7 +776,8 @@ The static drop limit of 3% per rail is shared out as 1% inside a partition
 and 2% at the top, because the drops add. At the typical supply of 0.7 V this
 is 7 mV and 14 mV. Each 256x128 macro is taken at 3.0 mW and each 256x64
 macro at 2.0 mW, which gives 8.0 mW of macro power per bank and 32 mW in all.
-The cell power comes from the workload run (to be measured). The top's drop is
+The cell power comes from the workload run (correlator 14.1 mW in run
+corr-signoff-1). The top's drop is
 computed from source points on M9 at the SoC's bump pitch over the die, not
 from every strap.
 
@@ -814,7 +817,7 @@ next member's data, about 45 cycles. ``res_ready`` is taken as high.
      - 10,448
      - 9,552 (48%)
 
-The measured figure is ``pass_cycles`` of the workload run (to be measured).
+The measured figure is ``pass_cycles`` of the workload run, 16,987 cycles.
 
 Outlines
 --------
@@ -947,4 +950,5 @@ Each hop of the read path has one cycle.
 
 The kit's SRAM model is characterized at the typical corner only, so the
 slack of hops 2 to 4 at the slow corner is an estimate. The latency of every
-bank is measured in netlist simulation (to be measured).
+bank is measured in netlist simulation, 8 cycles for every bank on the
+synthesized netlists.
