@@ -162,6 +162,16 @@ cells and macros over the core.
      - 28,213 after iteration 0
      -
      - a4e778e
+   * - corr-signoff-2
+     - correlator
+     - whole sign-off run, recorded
+     - -3.5
+     - -4.1
+     - +7.3
+     - 0
+     - DRC and LVS pass
+     - 3,861 (cells), core 5,671
+     - 8ea2e23
 
 Records
 =======
@@ -242,7 +252,9 @@ three checks::
                      u_parallel.low_high[19]_reg/D; 2 of 5515 endpoints miss
 
 ``test_mode`` is a port of every partition so that its LEF and RTL agree,
-and is now listed as an allowed unread input. A first ECO on the routed
+and is now listed as an allowed unread input. The second run
+(corr-signoff-2, recorded in runs/signoff.csv) passed 24 checks and failed
+slack and electrical as before, with the same figures. A first ECO on the routed
 database inserted the reset port's buffer and resized two cells of the
 failing paths (the flow's timer, aiming 30 ps above zero, found 3 endpoints),
 then rerouted incrementally. Its detailed route showed 487,511 markers at 60%

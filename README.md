@@ -46,9 +46,10 @@ The design is **not signed off**. What stands:
   utilization after placement, the correlator 58.344 x 103.14 um at 62.1%.
   Later changes go in as ECOs.
 - The correlator is routed, filled and streamed to GDS with its views, and a
-  whole sign-off run passed every check but setup slack (-3.5 ps at SS on 2
-  endpoints), the reset port's input buffer, and the record (run
-  corr-signoff-1 in runs/runs.rst). A first ECO for both misses failed in its
+  whole sign-off run passed 24 checks, DRC, LVS, equivalence, gate
+  simulation, power and IR drop among them, and failed setup slack (-3.5 ps at
+  SS on 2 endpoints) and the reset port's input buffer (run corr-signoff-2 in
+  runs/runs.rst, recorded in runs/signoff.csv). A first ECO for both misses failed in its
   incremental reroute and is recorded there.
 - The bank is routed to GDS; its whole sign-off run has not been made yet.
 - The top is placed, scanned, clocked and globally routed with the partitions'
