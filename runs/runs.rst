@@ -277,7 +277,8 @@ cap (3,767 misses left). In the global-route session the constraints were
 read before the partitions' views, so repair never saw the worst hold misses
 (``u_corr`` to ``bank_rq_user``, -160.6 ps). With both corners in one
 session the divided and forwarded clocks keep one corner's latency at both.
-The first detailed route (route-1) left 28,213 markers after its first
+The picture of the globally routed top (runs/mus_top_grt.png) shows the
+crossbar row filled by the hold buffers. The first detailed route (route-1) left 28,213 markers after its first
 iteration of 21 minutes and was stopped. The next run takes the partitions'
 routed views, reads them before the constraints, and repairs hold in a
 fast-corner session.
