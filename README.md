@@ -22,7 +22,7 @@ interface [doc/interface.rst](doc/interface.rst), the review table
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | sig_bank +10.4 ps (global route), correlator +105.9 ps (routed, extracted), mus_top +12.2 ps (global route, partitions as abstracts) | grt-1, route-1, see runs/runs.rst |
+| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | sig_bank -2.5 ps (routed, flow's extraction), correlator -3.5 ps setup and +7.3 ps hold (whole sign-off run), mus_top +12.2 ps setup and -193 ps hold (global route, partitions as abstracts) | route-2, corr-signoff-2, grt-1 in runs/runs.rst |
 | pass over 128 users, 8 subbands, 8 layers | 20,000 cycles | 16,987 cycles (`FIGURE pass_cycles`) | bench, a4e778e |
 | read latency, every bank | 8 cycles, identical | 8 cycles for each of the four banks (netlist simulation of the synthesized netlists) | scripts/read_latency.sh, b4a9cbb |
 | cells (sig_bank, correlator, mus_top) | 36,000, 50,000, 22,000 | 10,548, 27,104, 11,012 after synthesis | synth-1, 5c7dc6d |
