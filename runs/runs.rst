@@ -172,6 +172,16 @@ cells and macros over the core.
      - DRC and LVS pass
      - 3,861 (cells), core 5,671
      - 8ea2e23
+   * - bank-signoff-1
+     - sig_bank
+     - whole sign-off run, partial when recorded here
+     - -6.1 (port), -2.5
+     - -10.9
+     - not read
+     - 0
+     - LVS passes
+     - 2,011 (14,542 cells)
+     - 8ea2e23
 
 Records
 =======
@@ -282,3 +292,23 @@ crossbar row filled by the hold buffers. The first detailed route (route-1) left
 iteration of 21 minutes and was stopped. The next run takes the partitions'
 routed views, reads them before the constraints, and repairs hold in a
 fast-corner session.
+
+Bank sign-off run
+-----------------
+
+The bank's first whole sign-off run (bank-signoff-1, on the routed database
+of route-2) passed LVS, routing, placement, macros, grid, clocks, crossings,
+constraints, bench and coverage, and found the final netlist broken::
+
+  FAIL  equiv   fail macros: 2 of 353 macro inputs differ from the synthesised netlist:
+                u_sram_pf.u_macro/clk, u_sram_hi.u_macro/clk
+  FAIL  gatesim fail final/test=workload: fails from seed1, seed2, seed3, ones
+
+The flow takes the macros' clock pins off the net before clock tree synthesis
+and hangs them on the register tree afterwards; two of the three pins came
+back on the wrong net, so the 256x64 word and the upper signature half are
+clocked wrongly and every run fails on the final netlist. Setup missed by
+2.5 ps inside the norm squarer and by 6.1 ps on the output ``rd_sig[206]``,
+11 pins exceed the 0.32 ns slew limit, and four inputs (``fb_valid``,
+``rst_n``, ``scan_in[6]``, ``wr_valid``) meet logic with no buffer. The
+reattachment is the next fix, followed by a rerun from the clock tree.

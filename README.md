@@ -51,7 +51,11 @@ The design is **not signed off**. What stands:
   SS on 2 endpoints) and the reset port's input buffer (run corr-signoff-2 in
   runs/runs.rst, recorded in runs/signoff.csv). A first ECO for both misses failed in its
   incremental reroute and is recorded there.
-- The bank is routed to GDS; its whole sign-off run has not been made yet.
+- The bank is routed to GDS, but its first whole sign-off run found two of
+  its three SRAM clock pins on the wrong net after the clock tree, so gate
+  simulation, equivalence and power fail on its final netlist (run
+  bank-signoff-1). The flow's reattachment of macro clock pins is the next
+  fix.
 - The top is placed, scanned, clocked and globally routed with the partitions'
   placement abstracts (no overflow, +12.2 ps setup, hold not met at -193 ps
   SS and -135 ps FF). Detailed routing did not finish, so the top has no GDS,
