@@ -1,6 +1,8 @@
 # Partition back end: scan, clock tree, routing, fill, GDS and hand-off views.
-# Its runs keep 8 threads, so that they repeat exactly.
-BACKEND_THREADS := 8
+# Each level's runs keep their thread count, so that they repeat exactly; the
+# two partitions run side by side on 14 threads.
+BACKEND_THREADS_sig_bank := 8
+BACKEND_THREADS_correlator := 6
 BACKEND_LIB := $(FLOW_LIB) flow/lib/backend.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -12,8 +14,8 @@ CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds
 
 # openroad run of a back-end stage: level, stage, log name, more environment
 run_backend = mkdir -p build/$(1)/logs build/$(1)/reports && \
-  LEVEL=$(1) NUM_CORES=$(BACKEND_THREADS) $(4) $(TIMED) build/$(1)/logs/$(3).time \
-  openroad -exit -no_init -threads $(BACKEND_THREADS) flow/$(1)/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 || \
+  LEVEL=$(1) NUM_CORES=$(BACKEND_THREADS_$(1)) $(4) $(TIMED) build/$(1)/logs/$(3).time \
+  openroad -exit -no_init -threads $(BACKEND_THREADS_$(1)) flow/$(1)/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 || \
   { tail -30 build/$(1)/logs/$(3).log; exit 1; }
 
 # The views replace the abstracts that the top took from the placed

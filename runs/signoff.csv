@@ -12,3 +12,15 @@ correlator,setup_slack_ns,-0.003495
 correlator,synth_cells,27104
 correlator,timed_endpoints,11120
 correlator,wire_length_um,116878
+sig_bank,bench_pass_cycles,16987
+sig_bank,cell_area_um2,1949.4
+sig_bank,core_area_um2,8942.79
+sig_bank,die_area_um2,9359.34
+sig_bank,excepted_endpoints,0
+sig_bank,exceptions,1
+sig_bank,hold_slack_ns,0.001452
+sig_bank,period_ns,1
+sig_bank,setup_slack_ns,-0.006096
+sig_bank,synth_cells,10548
+sig_bank,timed_endpoints,11848
+sig_bank,wire_length_um,114312

@@ -181,7 +181,7 @@ proc route_globally {level top_layer} {
 proc repair_on_global_routes {level setup_margin hold_margin} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design -slew_margin 15 -cap_margin 15
+  repair_design -slew_margin 30 -cap_margin 15
   detailed_placement
   global_route -end_incremental -congestion_report_file build/$level/reports/congestion_design.rpt
   estimate_parasitics -global_routing
@@ -195,9 +195,42 @@ proc repair_on_global_routes {level setup_margin hold_margin} {
 }
 
 # Detailed routing within the level's layers, on the global routes.
-proc route_in_detail {level top_layer} {
+proc route_in_detail {level top_layer {iterations 64}} {
   set_level_layers $top_layer
-  detailed_route -output_drc build/$level/reports/route.drc -drc_report_iter_step 5 -verbose 1
+  detailed_route -output_drc build/$level/reports/route.drc -drc_report_iter_step 5 \
+    -droute_end_iter $iterations -verbose 1
+}
+
+# The signal nets of the router's last markers lose their wires and are
+# routed again on their guides. Late markers at the capture channel's mouth,
+# against the grid's via stacks, outlast dozens of full iterations but clear
+# once their nets are rerouted alone.
+proc reroute_violations {level top_layer} {
+  set block [ord::get_db_block]
+  set report build/$level/reports/route.drc
+  set names {}
+  set in [open $report]
+  foreach line [split [read $in] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend names $name
+    }
+  }
+  close $in
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  if {![llength $nets]} {
+    return
+  }
+  puts "rerouting [llength $nets] nets: [lmap net $nets { $net getName }]"
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  route_in_detail $level $top_layer
 }
 
 # Filler in every gap of every row, the taps kept, and the new cells on the
