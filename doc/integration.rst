@@ -192,19 +192,19 @@ Scan
    * - ``scan_en``
      - 0
      - 1
-   * - ``scan_in[59:0]``
+   * - ``scan_in[67:0]``
      - don't care
      - chain inputs
-   * - ``scan_out[59:0]``
+   * - ``scan_out[67:0]``
      - 0
      - chain outputs
    * - ``rst_n``, ``axi_rst_n``
      - as required
      - 1, released
 
-The chains shift at 100 MHz on ``clk``. There are 60 chains of at most 300
-flip-flops each. Bits 15:0 belong to the top's own logic, 23:16, 31:24, 39:32
-and 47:40 to ``u_bank0`` to ``u_bank3``, and 59:48 to ``u_corr``. The length
+The chains shift at 100 MHz on ``clk``. There are 68 chains of at most 300
+flip-flops each. Bits 15:0 belong to the top's own logic, 25:16, 35:26, 45:36
+and 55:46 to ``u_bank0`` to ``u_bank3``, and 67:56 to ``u_corr``. The length
 of every chain is to be filled from the runs. The SRAM macros are not covered
 by scan.
 

@@ -124,7 +124,7 @@ transfer. Ready may rise and fall freely.
      - scan shift enable and test mode; 0 in functional use
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 60, 60
+     - 68, 68
      - scan chains; ``scan_out`` is 0 in functional use
 
 The result payload is 3 + 8 + 56 + 96 = 163 bits. A layer whose valid bit is

@@ -723,7 +723,7 @@ The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` is high,
 are held released. Only shift is timed in test mode.
 
 Chains stay within their level and hold at most 300 flip-flops each. The top's
-``scan_in[59:0]`` and ``scan_out[59:0]`` are split by level as below. The
+``scan_in[67:0]`` and ``scan_out[67:0]`` are split by level as below. The
 partitions' chains are stitched in the partition flow, so the partition LEF
 and RTL carry the scan ports from the start.
 
@@ -739,28 +739,29 @@ and RTL carry the scan ports from the start.
      - 15:0
      - 4,800
    * - ``u_bank0``
-     - 8
-     - 23:16
-     - 2,400
+     - 10
+     - 25:16
+     - 3,000
    * - ``u_bank1``
-     - 8
-     - 31:24
-     - 2,400
+     - 10
+     - 35:26
+     - 3,000
    * - ``u_bank2``
-     - 8
-     - 39:32
-     - 2,400
+     - 10
+     - 45:36
+     - 3,000
    * - ``u_bank3``
-     - 8
-     - 47:40
-     - 2,400
+     - 10
+     - 55:46
+     - 3,000
    * - ``u_corr``
      - 12
-     - 59:48
+     - 67:56
      - 3,600
 
-The first synthesis gave about 2,600 flip-flops in a bank, 2,760 in the
-correlator and 4,250 in the top, so the chains hold at most 266 flip-flops.
+A bank holds 2,616 flip-flops after its clock tree, the correlator 2,760 and
+the top about 4,250. Eight bank chains would hold 327 each, so a bank has ten
+chains of at most 262, the correlator's chains hold 230 and the top's 266.
 The synchronizer stages of ``rst_sync_n``, ``axi_rst_sync_n`` and
 ``axi_rst_clk_n`` are not scanned. The macros are not tested by scan.
 

@@ -3,8 +3,8 @@ module sig_bank (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
+  input  logic [9:0]   scan_in,
+  output logic [9:0]   scan_out,
 
   input  logic         wr_valid,
   input  logic [4:0]   wr_user,

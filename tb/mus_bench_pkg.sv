@@ -89,7 +89,7 @@ package mus_bench_pkg;
     bit         rready;
     bit         axi_clk;
     bit         axi_edge;
-    bit [59:0]  scan_out;
+    bit [67:0]  scan_out;
   } port_sample_t;
 
   function automatic config_t reset_config();

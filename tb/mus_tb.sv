@@ -53,8 +53,8 @@ module mus_tb;
   logic         s_axi_rready = 1'b0;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [59:0]  scan_in = '0;
-  logic [59:0]  scan_out;
+  logic [67:0]  scan_in = '0;
+  logic [67:0]  scan_out;
 
   mus_top dut (
     .clk             (clk),

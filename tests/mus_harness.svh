@@ -47,8 +47,8 @@
 
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [59:0]  scan_in = '0;
-  logic [59:0]  scan_out;
+  logic [67:0]  scan_in = '0;
+  logic [67:0]  scan_out;
 
   mus_top dut (.*);
 

@@ -9,7 +9,7 @@ puts "scan flops: [swap_scan_flops {}]"
 detailed_placement
 
 # chains by location
-set chains [stitch_scan_chains 8 scan_en]
+set chains [stitch_scan_chains 10 scan_en]
 report_scan_chains build/$level/reports/scan.chains $chains 300
 
 # the enable's tree and the new loads
