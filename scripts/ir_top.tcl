@@ -1,13 +1,14 @@
 source flow/platform.tcl
 
-# limit and supply of the specification
-set supply 0.63
+# limit and typical supply of the specification
+set supply 0.7
 set limit_pct 2.0
-set macro_mw {fakeram_256x128 3.0 fakeram_256x64 2.0}
 
-# C4 bumps on a 50 um pitch for each rail, the VSS array offset by half a pitch
-# in both directions, each bump feeding the straps under its 16 um pad
-set bump_pitch [expr {[info exists ::env(BUMP_PITCH)] ? $::env(BUMP_PITCH) : 50.0}]
+# Each rail's bumps sit on every second M9 strap of that rail, VDD from the
+# second strap and VSS from the first so that the rails alternate along a row,
+# in rows 50 um apart, as the sign-off settings place their source points. A
+# 16 um pad feeds its strap over that length.
+set bump_row_pitch [expr {[info exists ::env(BUMP_ROW_PITCH)] ? $::env(BUMP_ROW_PITCH) : 50.0}]
 set bump_pad 16.0
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
@@ -24,8 +25,8 @@ proc fail {message} {
   exit 1
 }
 
-# Power is taken at the typical corner with the default activity, as the
-# partitions' own analysis has it.
+# The top's own cells are taken at the typical corner with the default
+# activity.
 proc read_design {path sdc} {
   foreach lib [concat [corner_libs TT] $::sram_libs] {
     read_liberty $lib
@@ -38,43 +39,28 @@ proc read_design {path sdc} {
   source $::platform_dir/setRC.tcl
 }
 
-# A partition's cell power, with its macros counted apart, is measured in an
-# OpenROAD session of its own on that partition's database.
-if {[info exists ::env(PARTITION)]} {
-  set level $::env(PARTITION)
-  read_design [database $level] flow/$level/$level.sdc
-  estimate_parasitics -placement
-  report_power > $work/power_$level.rpt
-  set report [read [set channel [open $work/power_$level.rpt]]]
+# Each partition draws its power on the workload, as its own sign-off run
+# measured it from the simulated activity. The default activity of the tool
+# reads the correlator five times higher, since it takes every register as
+# clocked in every cycle.
+proc workload_mw {level} {
+  set variable REPORT_$level
+  set path [expr {[info exists ::env($variable)] ? $::env($variable) : "build/signoff/$level/report.json"}]
+  if {![file exists $path]} {
+    fail "$path is missing"
+  }
+  set text [read [set channel [open $path]]]
   close $channel
-  if {![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $report -> macro]
-      || ![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $report -> total]} {
-    fail "no power report for $level"
+  if {![regexp {"figures":\s*\{[^\}]*?"power_mw":\s*([0-9.eE+-]+)} $text -> milliwatts]} {
+    fail "no power_mw figure in $path"
   }
-  set macros 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $macro_mw $master]} {
-      set macros [expr {$macros + [dict get $macro_mw $master]}]
-    }
-  }
-  puts [format "partition %s cells %.3f mW macros %.3f mW" $level \
-          [expr {1000.0 * ($total - $macro)}] $macros]
-  exit 0
+  return $milliwatts
 }
 
 set partition_mw {}
 foreach level {sig_bank correlator} {
-  set log $work/power_$level.log
-  catch {exec env PARTITION=$level openroad -exit -no_init -no_splash -threads 2 [info script] \
-           > $log 2>@1}
-  set text [read [set channel [open $log]]]
-  close $channel
-  if {![regexp -line "^partition $level cells (\\S+) mW macros (\\S+) mW" $text -> cells macros]} {
-    fail "no power for $level (see $log)"
-  }
-  dict set partition_mw $level [expr {$cells + $macros}]
-  puts [format "%-10s cells %6.2f mW, macros %5.2f mW" $level $cells $macros]
+  dict set partition_mw $level [workload_mw $level]
+  puts [format "%-10s %6.2f mW on the workload" $level [dict get $partition_mw $level]]
 }
 
 # the top, with each partition's power in its instance
@@ -99,22 +85,38 @@ if {$partition_total == 0.0} {
 }
 
 # bump arrays and the drop of each rail
+proc strap_centres {net layer} {
+  set centres {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer} {
+        lappend centres [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+      }
+    }
+  }
+  return [lsort -real -unique $centres]
+}
+
 set die [$block getDieArea]
-set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
 set results {}
 set worst_pct 0.0
-foreach {net offset level} [list VDD [expr {$bump_pitch / 2}] $supply VSS $bump_pitch 0.0] {
+foreach {net level first} [list VDD $supply 1 VSS 0.0 0] {
+  set straps [lrange [strap_centres $net M9] $first end]
+  if {[llength $straps] < 2} {
+    fail "$net has [llength $straps] M9 straps"
+  }
   set sources $work/$net.vsrc
   set channel [open $sources w]
   set bumps 0
-  for {set x $offset} {$x < $width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $offset} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
+  foreach x [lmap {first second} $straps { set first }] {
+    for {set y [expr {$bump_row_pitch / 2}]} {$y < $height} {set y [expr {$y + $bump_row_pitch}]} {
       puts $channel "$x,$y,$bump_pad,$level"
       incr bumps
     }
   }
   close $channel
+  set bump_pitch [expr {[lindex $straps 2] - [lindex $straps 0]}]
 
   set voltages $work/$net.voltage.csv
   file delete $voltages
@@ -136,9 +138,9 @@ foreach {net offset level} [list VDD [expr {$bump_pitch / 2}] $supply VSS $bump_
   lappend results [format "%s %.1f mV (%.2f%%) from %d bumps" $net [expr {1000 * $worst}] $pct $bumps]
 }
 
-set summary [format "%s; limit %.1f mV (%.0f%% of %.2f V); bumps %.0f um apart on each rail, %.0f um pads;\
-  partitions %.1f mW" [join $results {, }] [expr {10.0 * $limit_pct * $supply}] $limit_pct $supply \
-  $bump_pitch $bump_pad [expr {1000 * $partition_total}]]
+set summary [format "%s; limit %.1f mV (%.0f%% of %.2f V); bumps on a %.1f x %.0f um grid for each rail,\
+  %.0f um pads; partitions %.1f mW" [join $results {, }] [expr {10.0 * $limit_pct * $supply}] $limit_pct \
+  $supply $bump_pitch $bump_row_pitch $bump_pad [expr {1000 * $partition_total}]]
 if {$worst_pct > $limit_pct} {
   fail $summary
 }
