@@ -40,12 +40,13 @@ copy_netlists() {
   done
 }
 
-# simulate WORK BENCH TAG: compile BENCH with the models and sources, run it,
-# and judge the last line that starts with TAG PASS or TAG FAIL
-simulate() {
-  local work=$1 bench=$2 tag=$3 status result
+# run_bench WORK BENCH TAG: compile BENCH with the models and sources, run it,
+# and set result to the last line that starts with TAG PASS or TAG FAIL, less
+# the tag
+run_bench() {
+  local work=$1 bench=$2 tag=$3 status
   require "$bench"
-  if ! iverilog -g2012 -I tests -o "$work/sim.vvp" -s "$(basename "$bench" .sv)" \
+  if ! iverilog -g2012 -I tests -I "$work" -o "$work/sim.vvp" -s "$(basename "$bench" .sv)" \
        "${models[@]}" "$bench" "${sources[@]}" > "$work/iverilog.log" 2>&1; then
     grep -v 'sorry:' "$work/iverilog.log" | head -5
     verdict "FAIL: Icarus did not compile the design (see $work/iverilog.log)"
@@ -56,5 +57,11 @@ simulate() {
   result=$(grep -E "^$tag (PASS|FAIL)" "$work/vvp.log" | tail -1)
   [ $status -eq 0 ] || verdict "FAIL: the simulation ended with status $status (see $work/vvp.log)"
   [ -n "$result" ] || verdict "FAIL: the simulation printed no verdict (see $work/vvp.log)"
-  verdict "${result#$tag }"
+  result=${result#$tag }
+}
+
+# simulate WORK BENCH TAG: run_bench, and judge its result
+simulate() {
+  run_bench "$@"
+  verdict "$result"
 }
