@@ -25,7 +25,9 @@ own-checks:
 	scripts/xcheck_icarus.sh rtl
 	scripts/xcheck_icarus.sh netlist build/mus_top/final.v build/sig_bank/final.v build/correlator/final.v
 	scripts/read_latency.sh build/mus_top/final.v build/sig_bank/final.v build/correlator/final.v
+	scripts/scan_shift.sh
 	STAGE=final openroad -exit -no_init -no_splash scripts/check_levels.tcl
 	STAGE=final openroad -exit -no_init -no_splash -threads 2 scripts/ir_top.tcl
 	sta -no_init -exit scripts/flat_timing.tcl
+	sta -no_init -exit scripts/clock_report.tcl
 	python3 scripts/check_log_accuracy.py

@@ -1,38 +1,16 @@
-source flow/platform.tcl
+source scripts/flat_design.tcl
 
-set copies {sig_bank {u_bank0 u_bank1 u_bank2 u_bank3} correlator u_corr}
-set library_corner {slow SS fast FF}
-set no_spef [expr {[info exists ::env(NO_SPEF)] && $::env(NO_SPEF)}]
-set work [expr {[info exists ::env(WORK)] ? $::env(WORK) : "build/checks/flat_timing"}]
-file mkdir $work
-
-proc setting {name default} {
-  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
-}
-
-# Without parasitics the synthesized netlists are timed, with ideal clocks.
-proc netlist {level} {
-  set default [expr {$::no_spef ? "build/$level/synth.v" : "build/$level/final.v"}]
-  return [setting NETLIST_$level $default]
-}
-
-proc spef {level corner} {
-  return [setting SPEF_${level}_$corner build/$level/final_$corner.spef]
-}
+set work [work_folder flat_timing]
 
 # Each mode and corner is timed in an sta session of its own, since a second
-# corner in one session mixes the corners' latencies of the divided clock. A
-# session that hangs is stopped after an hour and fails.
+# corner in one session mixes the corners' latencies of the divided clock.
 if {![info exists ::env(MODE)]} {
   set results {}
   set failed 0
   foreach corner {slow fast} {
     foreach mode {func shift} {
       set log $work/${mode}_$corner.log
-      set status [catch {exec timeout 3600 env MODE=$mode CORNER=$corner sta -no_init -exit [info script] \
-                           > $log 2>@1}]
-      set text [read [set channel [open $log]]]
-      close $channel
+      lassign [run_session [info script] $log [list MODE=$mode CORNER=$corner]] status text
       if {[regexp -line "^flat $mode $corner: (PASS|FAIL), setup (\\S+) ps, hold (\\S+) ps" $text \
              line verdict setup hold]} {
         lappend results "$mode $corner setup $setup ps hold $hold ps"
@@ -47,7 +25,7 @@ if {![info exists ::env(MODE)]} {
       incr failed [expr {$status != 0 || $verdict ne "PASS"}]
     }
   }
-  set parasitics [expr {$no_spef ? "without parasitics" : "with extracted parasitics"}]
+  set parasitics [parasitics_note {slow fast}]
   if {$failed} {
     puts "flat timing FAIL $parasitics: $failed of 4 mode and corner runs failed"
     exit 1
@@ -59,43 +37,7 @@ if {![info exists ::env(MODE)]} {
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set name "flat $mode $corner"
-
-# libraries, netlists and parasitics of one corner
-foreach lib [concat [corner_libs [dict get $library_corner $corner]] $sram_libs] {
-  read_liberty $lib
-}
-foreach level {mus_top sig_bank correlator} {
-  if {![file exists [netlist $level]]} {
-    puts "$name: FAIL, [netlist $level] is missing"
-    exit 1
-  }
-  read_verilog [netlist $level]
-}
-link_design mus_top
-
-if {!$no_spef} {
-  foreach file [concat [spef mus_top $corner] [spef sig_bank $corner] [spef correlator $corner]] {
-    if {![file exists $file]} {
-      puts "$name: FAIL, $file is missing"
-      exit 1
-    }
-  }
-  read_spef [spef mus_top $corner]
-  dict for {level instances} $copies {
-    foreach instance $instances {
-      read_spef -path $instance [spef $level $corner]
-    }
-  }
-}
-
-# The top's constraints hold the ports and clocks. The SRAMs have a typical
-# view only, so they take the banks' wider derate here as well.
-set ::SIGNOFF_MODE $mode
-set ::clock_tree_built [expr {!$no_spef}]
-read_sdc flow/mus_top/mus_top.sdc
-set srams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
-set_timing_derate -early -cell_delay 0.90 $srams
-set_timing_derate -late -cell_delay 1.10 $srams
+read_flat_design $name $corner $mode
 
 # slack and the worst paths
 set report $work/${mode}_$corner.rpt
