@@ -7,7 +7,7 @@ PARTITIONS := sig_bank correlator
 LEVELS := $(PARTITIONS) mus_top
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all synth-all floorplan-all pdn-all place-all abstracts images check-floorplan \
+.PHONY: all synth-all floorplan-all pdn-all place-all images check-floorplan \
   check-floorplan-damaged clean FORCE
 .DELETE_ON_ERROR:
 all: place-all
@@ -76,20 +76,9 @@ place-$(1): build/$(1)/place.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# partition abstracts for the top: LEF from the power grid, timing from placement
-define abstract_rules
-build/$(1)/$(1).lef: $(call hash,build/$(1)/pdn.odb flow/abstract.tcl $(FLOW_LIB))
-	$(call run_openroad,$(1),flow/abstract.tcl,abstract_lef)
-
-build/$(1)/$(1)_%.lib: $(call hash,build/$(1)/place.odb flow/$(1)/$(1).sdc flow/abstract.tcl $(FLOW_LIB))
-	$(call run_openroad,$(1),flow/abstract.tcl,abstract_$$*,VIEW=$$*)
-endef
-$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
-
+# The top stands on the partitions' routed views (flow/backend.mk).
 build/mus_top/floorplan.odb: $(call hash,$(foreach level,$(PARTITIONS),build/$(level)/$(level).lef))
 build/mus_top/place.odb: $(call hash,$(foreach level,$(PARTITIONS),build/$(level)/$(level)_slow.lib))
-abstracts: $(foreach level,$(PARTITIONS),build/$(level)/$(level).lef \
-  $(foreach view,slow typical fast,build/$(level)/$(level)_$(view).lib))
 
 synth-all: $(foreach level,$(LEVELS),synth-$(level))
 floorplan-all: $(foreach level,$(LEVELS),floorplan-$(level))

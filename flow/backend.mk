@@ -18,8 +18,6 @@ run_backend = mkdir -p build/$(1)/logs build/$(1)/reports && \
   openroad -exit -no_init -threads $(BACKEND_THREADS_$(1)) flow/$(1)/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 || \
   { tail -30 build/$(1)/logs/$(3).log; exit 1; }
 
-# The views replace the abstracts that the top took from the placed
-# partitions, under the same names.
 define backend_rules
 build/$(1)/scan.odb: $(call hash,build/$(1)/place.odb flow/$(1)/scan.tcl flow/$(1)/setup.tcl flow/$(1)/$(1).sdc flow/lib/scan.tcl $(BACKEND_LIB))
 	$(call run_backend,$(1),scan,scan)

@@ -312,3 +312,87 @@ clocked wrongly and every run fails on the final netlist. Setup missed by
 11 pins exceed the 0.32 ns slew limit, and four inputs (``fb_valid``,
 ``rst_n``, ``scan_in[6]``, ``wr_valid``) meet logic with no buffer. The
 reattachment is the next fix, followed by a rerun from the clock tree.
+
+Bank scan chains over the limit
+-------------------------------
+
+The scan shift simulation (``scripts/scan_shift.sh``), first run on the
+routed bank of route-2, found every bank chain 27 flops over the limit::
+
+  scan shift FAIL: sig_bank has a chain of 327 flops, over the limit of 300
+
+The bank holds 2,616 flops after its clock tree, so its eight chains held 327
+each, and the flow's own chain report only warned. A bank now has ten scan
+chains (``scan_in[9:0]``), the top's ``scan_in`` and ``scan_out`` grow to 68
+bits, and the bank's chains hold 262 flops (run scan-3). The change is in the
+RTL ports only.
+
+Correlator route and sign-off
+-----------------------------
+
+Global-route repair now aims 35 ps above zero for setup and 30% below the
+slew limit (it aimed 20 ps and 15%). The correlator left global route at
++35.0 ps, routed to no marker in 20 iterations at 6 threads (run route-3),
+and its whole sign-off run (corr-signoff-3) passed every check::
+
+  SIGNOFF PASS correlator: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Correlator before and after
+   :header-rows: 1
+
+   * - figure
+     - corr-signoff-2
+     - corr-signoff-3
+   * - setup slack at SS
+     - -3.5 ps
+     - +30.0 ps
+   * - hold slack
+     - +7.3 ps
+     - +7.6 ps
+   * - ports without a buffer
+     - ``rst_n``
+     - none
+   * - power on the workload
+     - 14.1 mW
+     - 14.1 mW
+   * - static drop
+     - 0.17%
+     - 0.15%
+   * - clock latency, skew, slew at TT
+     -
+     - 123 ps, 21 ps, 22.6 ps
+
+The reset port's buffer is now inserted by the flow after hold repair at the
+clock tree stage, so no ECO is needed.
+
+Top detailed route
+------------------
+
+The first iterations of the stopped route-1 were read back from a rerun of
+its first two iterations on the same global route::
+
+  [INFO DRT-0199]   Number of violations = 28213.
+  [INFO DRT-0199]   Number of violations = 12950.
+
+Every marker lay in the crossbar row, 7,300 of them within 20 um of its west
+end, where the 320 CSI and feedback pins enter. Most were shorts and
+end-of-line spacing on M2 to M4 between signal nets. The row was packed: the
+clock tree stage had inserted 6,364 BUFx2 hold buffers and stopped at its cap,
+and global route 1,690 more, so the top held 23,960 cells against 11,012
+synthesized. The hold misses came from the placement abstracts' bank clock
+delay (see above) and from scan links between gated branches.
+
+A trial top (run grt-2, on views written from the bank's global route) took
+the kit's hold buffers in place of BUFx2 and built its tree with level
+balancing. It needed 1,857 hold buffers at the tree and 128 at global route,
+and left global route at +11.7 ps with 17,635 cells. Its first two
+iterations of detailed routing gave::
+
+  [INFO DRT-0199]   Number of violations = 16571.
+  [INFO DRT-0199]   Number of violations = 3873.
+
+The markers now spread along the whole row. Two thirds of them touched the
+supply: M3 spacing (637) and M4 shorts (307) against the pads of the M2 to M5
+via stacks, which stand at every M5 strap (2.16 um apart) on every rail. The
+top's own cells draw little current, so the top's M5 and M6 straps now stand
+8.64 um apart, which leaves a quarter of the stacks.

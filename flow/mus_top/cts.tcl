@@ -6,9 +6,10 @@ estimate_parasitics -placement
 
 # One tree takes the registers and the partitions' clock pins. Each pin
 # counts with the insertion delay of its timing view, so the tree clocks it
-# that much ahead of the top's registers.
+# that much ahead of the top's registers. Most of the top's registers sit
+# behind clock gates, whose branches are balanced level by level.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
-  -repair_clock_nets
+  -balance_levels -repair_clock_nets
 detailed_placement
 
 # constraints against the built tree
@@ -76,7 +77,10 @@ skip_axi_hold
 # Hold repair needs thousands of buffers here, for scan links between gated
 # branches and for the partitions' outputs, and may stop at its cap. It then
 # leaves the rest to the repair on global routes rather than end the run.
+# The kit's hold buffers give two to three times a BUFx2's delay, so they
+# keep the crowded row clear.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+free_hold_buffers
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose} message]} {
   puts "hold repair stopped: $message"
 }
