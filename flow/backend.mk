@@ -49,11 +49,12 @@ build/$(1)/final.gds: $(call hash,build/$(1)/final.odb)
 build/$(1)/$(1).lef: $(call hash,build/$(1)/final.odb flow/$(1)/views.tcl $(BACKEND_LIB))
 	$(call run_backend,$(1),views,abstract,VIEW=abstract)
 
-build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib: build/$(1)/$(1)_%.lib: \
-  $(call hash,build/$(1)/final.odb flow/$(1)/views.tcl flow/$(1)/$(1).sdc $(BACKEND_LIB))
+build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib: build/$(1)/$(1)_%.lib: \
+  $(call hash,build/$(1)/final.odb flow/$(1)/views.tcl flow/$(1)/$(1).sdc $(BACKEND_LIB) flow/lib/views.tcl)
 	$(call run_backend,$(1),views,views_$$*,VIEW=$$*)
 
 build/$(1)/final_slow.spef: build/$(1)/$(1)_slow.lib ;
+build/$(1)/final_typical.spef: build/$(1)/$(1)_typical.lib ;
 build/$(1)/final_fast.spef: build/$(1)/$(1)_fast.lib ;
 build/$(1)/final.sdc: build/$(1)/$(1)_slow.lib ;
 
@@ -68,7 +69,7 @@ grt-$(1): build/$(1)/grt.odb
 route-$(1): build/$(1)/route.odb
 final-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
-views-$(1): build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib \
+views-$(1): build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib \
   build/$(1)/final.gds build/$(1)/reports/final.png
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call backend_rules,$(level))))

@@ -2,7 +2,8 @@
 # the partitions' views. Its runs keep 8 threads, so that they repeat exactly.
 TOP_THREADS := 8
 TOP_LIB := $(FLOW_LIB) flow/lib/backend.tcl flow/mus_top/setup.tcl flow/mus_top/mus_top.sdc
-TOP_VIEWS := $(foreach level,$(PARTITIONS),build/$(level)/$(level)_slow.lib build/$(level)/$(level)_fast.lib)
+TOP_VIEWS := $(foreach level,$(PARTITIONS),build/$(level)/$(level)_slow.lib build/$(level)/$(level)_typical.lib \
+  build/$(level)/$(level)_fast.lib)
 TOP_GDS := $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 
 # openroad run of a top stage: stage, log name, more environment
@@ -44,11 +45,12 @@ build/mus_top/final.gds: $(call hash,build/mus_top/final.odb $(TOP_GDS))
 build/mus_top/mus_top.lef: $(call hash,build/mus_top/final.odb flow/mus_top/views.tcl $(TOP_LIB))
 	$(call run_top,views,abstract,VIEW=abstract)
 
-build/mus_top/mus_top_slow.lib build/mus_top/mus_top_fast.lib: build/mus_top/mus_top_%.lib: \
-  $(call hash,build/mus_top/final.odb flow/mus_top/views.tcl $(TOP_LIB) $(TOP_VIEWS))
+build/mus_top/mus_top_slow.lib build/mus_top/mus_top_typical.lib build/mus_top/mus_top_fast.lib: build/mus_top/mus_top_%.lib: \
+  $(call hash,build/mus_top/final.odb flow/mus_top/views.tcl flow/lib/views.tcl $(TOP_LIB) $(TOP_VIEWS))
 	$(call run_top,views,views_$*,VIEW=$*)
 
 build/mus_top/final_slow.spef: build/mus_top/mus_top_slow.lib ;
+build/mus_top/final_typical.spef: build/mus_top/mus_top_typical.lib ;
 build/mus_top/final_fast.spef: build/mus_top/mus_top_fast.lib ;
 
 build/mus_top/reports/final.png: $(call hash,build/mus_top/final.odb flow/image.tcl $(FLOW_LIB))
@@ -62,5 +64,6 @@ grt-mus_top: build/mus_top/grt.odb
 route-mus_top: build/mus_top/route.odb
 final-mus_top: build/mus_top/final.odb
 gds-mus_top: build/mus_top/final.gds
-views-mus_top: build/mus_top/mus_top.lef build/mus_top/mus_top_slow.lib build/mus_top/mus_top_fast.lib \
+views-mus_top: build/mus_top/mus_top.lef build/mus_top/mus_top_slow.lib build/mus_top/mus_top_typical.lib \
+  build/mus_top/mus_top_fast.lib \
   build/mus_top/final.gds build/mus_top/reports/final.png

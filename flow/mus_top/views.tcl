@@ -1,5 +1,6 @@
 source flow/mus_top/setup.tcl
 source flow/lib/backend.tcl
+source flow/lib/views.tcl
 
 # One corner a session, with the partitions' views of that corner.
 set corner $::env(VIEW)
@@ -7,7 +8,7 @@ if {$corner eq "abstract"} {
   write_abstract $level
   return
 }
-read_corner_libraries $corner
+read_view_libraries $corner
 read_db build/$level/final.odb
 foreach partition [partitions_of $level] {
   read_liberty -corner $corner build/$partition/${partition}_$corner.lib
