@@ -1,7 +1,6 @@
 # Partition back end: scan, clock tree, routing, fill, GDS and hand-off views.
-# Each level's runs keep their thread count, so that they repeat exactly; the
-# two partitions run side by side on 14 threads.
-BACKEND_THREADS_sig_bank := 8
+# Each level's runs keep their thread count, so that they repeat exactly.
+BACKEND_THREADS_sig_bank := 12
 BACKEND_THREADS_correlator := 6
 BACKEND_LIB := $(FLOW_LIB) flow/lib/backend.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -28,7 +27,8 @@ build/$(1)/cts.odb: $(call hash,build/$(1)/scan.odb flow/$(1)/cts.tcl flow/$(1)/
 build/$(1)/grt.odb: $(call hash,build/$(1)/cts.odb flow/$(1)/grt.tcl flow/$(1)/setup.tcl flow/$(1)/$(1).sdc $(BACKEND_LIB))
 	$(call run_backend,$(1),grt,grt)
 
-build/$(1)/route.odb: $(call hash,build/$(1)/grt.odb flow/$(1)/route.tcl flow/$(1)/setup.tcl $(BACKEND_LIB))
+build/$(1)/route.odb: $(call hash,build/$(1)/grt.odb flow/$(1)/route.tcl flow/$(1)/setup.tcl $(BACKEND_LIB) \
+  flow/lib/route.tcl)
 	$(call run_backend,$(1),route,route)
 
 build/$(1)/final.odb: $(call hash,build/$(1)/route.odb flow/$(1)/finish.tcl flow/$(1)/setup.tcl flow/$(1)/$(1).sdc $(BACKEND_LIB))
