@@ -27,14 +27,16 @@ start_work() {
 
 # The kit has Verilog models of its RVT cells alone. SLVT and LVT cells have
 # the same functions, so the netlists' copies name the RVT cells instead.
+# Their scan flops take the delayed model of tests/delayed_scan_flop.v.
 copy_netlists() {
   local work=$1 i=0 netlist
   shift
   [ $# -gt 0 ] || set -- build/mus_top/synth.v build/sig_bank/synth.v build/correlator/synth.v
-  sources=()
+  sources=(tests/delayed_scan_flop.v)
   for netlist in "$@"; do
     require "$netlist"
-    sed -E 's/(_ASAP7_75t)_(SL|L)\b/\1_R/g' "$netlist" > "$work/netlist_$i.v"
+    sed -E -e 's/(_ASAP7_75t)_(SL|L)\b/\1_R/g' \
+      -e 's/^( *)SDFHx([1-4])_ASAP7_75t_R /\1delayed_scan_flop #(\2) /' "$netlist" > "$work/netlist_$i.v"
     sources+=("$work/netlist_$i.v")
     i=$((i + 1))
   done

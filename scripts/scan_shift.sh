@@ -21,10 +21,7 @@ reports=(build/mus_top/reports/scan.chains build/sig_bank/reports/scan.chains
 # The flow may rewrite its outputs while this runs, so every level is
 # simulated from copies taken here.
 copy_netlists "$work" "${netlists[@]}"
-copies=("${sources[@]}")
-
-# scan flops with a delayed output, as tests/scan_shift_flop.v explains
-sed -i -E 's/^( *)SDFHx([1-4])_ASAP7_75t_R /\1delayed_scan_flop #(\2) /' "${copies[@]}"
+copies=("${sources[@]:1}")
 
 for i in 0 1 2; do
   require "${reports[$i]}"
@@ -128,7 +125,7 @@ failures=""
 run_level() {
   local level=$1 description=$2
   shift 2
-  sources=(tests/scan_shift_flop.v "$@")
+  sources=(tests/delayed_scan_flop.v "$@")
   echo "$level: $description"
   run_bench "$work/$level" tests/scan_shift_tb.sv SCAN
   echo "$level: $result"

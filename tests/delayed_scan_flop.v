@@ -3,7 +3,8 @@
 // The kit's scan flop with its output delayed by 10 ps. The clock trees of
 // the netlists have no delay in simulation, so without it a flop a few clock
 // buffers further down would take its neighbour's new value in the same time
-// step. scripts/scan_shift.sh puts this module in place of every SDFH cell.
+// step. The netlist copies of scripts/icarus.sh put this module in place of
+// every SDFH cell.
 module delayed_scan_flop #(
   parameter int DRIVE = 1
 ) (
