@@ -213,10 +213,11 @@ Power
 
 The supply pins are ``VDD`` and ``VSS`` on M9, over the whole block. The SoC
 feeds them from its bumps. The engine's static drop is held to 2% at the top
-and 1% inside each partition, computed with supply at source points on M9 at
-a bump pitch to be filled from the grid configuration. The SoC's bump plan
-must match that pitch or be denser, and the drop from the bumps to those
-points is the SoC's own.
+and 1% inside each partition, computed with supply at source points on M9.
+Each rail's bumps are taken as 16 um pads on every second M9 strap of that
+rail, 43.2 um apart, in rows 50 um apart, with VDD and VSS alternating along a
+row. The SoC's bump plan must match that pitch or be denser, and the drop
+from the bumps to those points is the SoC's own.
 
 .. list-table:: Power figures
    :header-rows: 1

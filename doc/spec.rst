@@ -773,14 +773,44 @@ supply pins there, and the top reaches them through stacked vias that take an
 M7 track at each crossing. The macros have their supply pins on M4, under the
 partition's straps.
 
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - layer
+     - partitions
+     - top
+   * - M1, M2
+     - rails on every row
+     - rails on every row
+   * - M5
+     - 0.12 um, a pair every 2.16 um
+     - 0.12 um, a pair every 8.64 um
+   * - M6
+     - 0.288 um, a pair every 4.32 um
+     - 0.288 um, a pair every 8.64 um
+   * - M7
+     -
+     - 0.544 um, a pair every 10.8 um
+   * - M8, M9
+     -
+     - 1.6 um, a pair every 21.6 um
+
+The top's own cells draw little current, and its crossbar row is the most
+crowded routing of the engine. The via stacks from M2 to M5 at each strap and
+rail block M3 and M4 there, so the top's M5 and M6 straps stand four and two
+times further apart than in the partitions.
+
+The supply bumps are taken as 16 um pads, each rail's on every second M9
+strap of that rail (43.2 um apart) and in rows 50 um apart, with VDD and VSS
+alternating along a row.
+
 The static drop limit of 3% per rail is shared out as 1% inside a partition
 and 2% at the top, because the drops add. At the typical supply of 0.7 V this
 is 7 mV and 14 mV. Each 256x128 macro is taken at 3.0 mW and each 256x64
 macro at 2.0 mW, which gives 8.0 mW of macro power per bank and 32 mW in all.
-The cell power comes from the workload run (correlator 14.1 mW in run
-corr-signoff-1). The top's drop is
-computed from source points on M9 at the SoC's bump pitch over the die, not
-from every strap.
+The cell power comes from each partition's workload run (correlator 14.1 mW
+in run corr-signoff-3). The top's drop is computed from source points on M9
+at the bumps, not from every strap.
 
 Sizes and margins
 =================
