@@ -84,6 +84,7 @@ free_hold_buffers
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose} message]} {
   puts "hold repair stopped: $message"
 }
+buffer_inputs BUFx4_ASAP7_75t_R
 detailed_placement
 check_placement -verbose
 
