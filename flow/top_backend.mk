@@ -18,7 +18,13 @@ build/mus_top/cts.odb: $(call hash,build/mus_top/scan.odb flow/mus_top/cts.tcl $
 build/mus_top/grt.odb: $(call hash,build/mus_top/cts.odb flow/mus_top/grt.tcl $(TOP_LIB))
 	$(call run_top,grt,grt)
 
-build/mus_top/route.odb: $(call hash,build/mus_top/grt.odb flow/mus_top/route.tcl flow/lib/route.tcl $(TOP_LIB))
+build/mus_top/hold_fast.odb: $(call hash,build/mus_top/grt.odb flow/mus_top/hold.tcl $(TOP_LIB) $(TOP_VIEWS))
+	$(call run_top,hold,hold_fast,CORNER=fast)
+
+build/mus_top/hold.odb: $(call hash,build/mus_top/hold_fast.odb flow/mus_top/hold.tcl $(TOP_LIB) $(TOP_VIEWS))
+	$(call run_top,hold,hold_slow,CORNER=slow)
+
+build/mus_top/route.odb: $(call hash,build/mus_top/hold.odb flow/mus_top/route.tcl flow/lib/route.tcl $(TOP_LIB))
 	$(call run_top,route,route)
 
 build/mus_top/final.odb: $(call hash,build/mus_top/route.odb flow/mus_top/finish.tcl $(TOP_LIB))

@@ -42,6 +42,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the top's flops for their scan twins and stitches 16 chains by location on the placed database; the RTL ties scan_out[15:0] low and leaves scan_in[15:0] unread"
 
+# resets: each port reaches its own synchronizers, whose first stage takes it
+# asynchronously, and the gates of its domain's valid and ready outputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["rst_sync_n_reg", "u_reset.u_core_sync.stage1_reg"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the two-stage synchronizer u_core_sync on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["axi_rst_sync_n_reg", "u_reset.axi_rst_clk_sync_n_reg", "u_reset.u_axi_clk_sync.stage1_reg", "u_reset.u_axi_sync.stage1_reg"]
+modes = ["func"]
+reason = "axi_rst_n asserts asynchronously and is released through its synchronizers on clk, one for the AXI registers and one that holds the divider"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY (0), as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32 bits wide and word aligned, so address bits 1:0 are ignored, as the interface specifies"
+
 # Scan ports give the tester 40% of the period on either side, and in shift
 # mode the functional ports keep their functional budgets.
 [[timing.port]]

@@ -27,12 +27,13 @@ proc axi_lag {} {
 }
 
 # The AXI tree hangs behind the divider and the clock mux. Both take the
-# clock at the root, ahead of the core tree, and a chain of buffers after
-# the mux brings the AXI registers level with the core registers. A tap of
-# the right latency inside the core tree lies too far from the divider: its
-# wire undid the gain.
+# clock from the root buffer, ahead of the core tree, and a chain of buffers
+# after the mux brings the AXI registers level with the core registers. The
+# port's own wire has about 140 ps of slew at the typical corner, over the
+# limit at a register's clock pin. A tap of the right latency inside the core
+# tree lies too far from the divider: its wire undid the gain.
 set block [ord::get_db_block]
-set root [[$block findBTerm clk] getNet]
+set root [[[$block findInst clkbuf_0_clk] findITerm Y] getNet]
 [[$block findInst u_clocks.div_q_reg] findITerm CLK] connect $root
 [[$block findInst u_clocks.u_axi_clk_mux] findITerm A1] connect $root
 lassign [[$block findInst u_clocks.u_axi_clk_mux] getLocation] mux_x mux_y
@@ -85,6 +86,9 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose} 
   puts "hold repair stopped: $message"
 }
 buffer_inputs BUFx4_ASAP7_75t_R
+buffer_gated_outputs BUFx4_ASAP7_75t_R
+rename_bracketed_instances
+repair_test_mode
 detailed_placement
 check_placement -verbose
 

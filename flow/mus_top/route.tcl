@@ -1,7 +1,7 @@
 source flow/mus_top/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/route.tcl
-open_top_stage grt 1
+open_top_stage hold 1
 
 # As in the partitions, the nets around the markers left after the router's
 # full iterations are routed again. Its later iterations work tile by tile on

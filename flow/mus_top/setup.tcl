@@ -74,3 +74,44 @@ proc skip_axi_hold {} {
   set_false_path -hold -to [concat [all_registers -clock axi_clk] \
     [get_ports -filter "direction == output" s_axi_*]]
 }
+
+# A buffer between each output port and the gate that drives it: the valid
+# and ready outputs leave through their reset gate, and sign-off wants a
+# buffer or a register at every port.
+proc buffer_gated_outputs {buffer} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set master [[[$net getFirstOutput] getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|HB|SDF|DFF)} [$master getName]]} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name ${name}_port_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+
+# Port buffers named after a bus bit carry brackets in their instance name,
+# which the sign-off extraction cannot match to the netlist's escaped name.
+proc rename_bracketed_instances {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match {*[[]*} $name] && [string match *_port_buffer* $name]} {
+      $inst rename [string map {[ _ ] {}} $name]
+    }
+  }
+}
+
+# test_mode is constant in both modes, so repair leaves its net alone, but
+# its one wire reaches every partition and the clock mux. Its slew is
+# repaired with the case analysis lifted.
+proc repair_test_mode {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 30 -cap_margin 15
+  set_case_analysis [expr {[constraint_mode] eq "shift"}] [get_ports test_mode]
+}
