@@ -27,8 +27,7 @@ build/$(1)/cts.odb: $(call hash,build/$(1)/scan.odb flow/$(1)/cts.tcl flow/$(1)/
 build/$(1)/grt.odb: $(call hash,build/$(1)/cts.odb flow/$(1)/grt.tcl flow/$(1)/setup.tcl flow/$(1)/$(1).sdc $(BACKEND_LIB))
 	$(call run_backend,$(1),grt,grt)
 
-build/$(1)/route.odb: $(call hash,build/$(1)/grt.odb flow/$(1)/route.tcl flow/$(1)/setup.tcl $(BACKEND_LIB) \
-  flow/lib/route.tcl)
+build/$(1)/route.odb: $(call hash,build/$(1)/grt.odb flow/$(1)/route.tcl flow/$(1)/setup.tcl $(BACKEND_LIB))
 	$(call run_backend,$(1),route,route)
 
 build/$(1)/final.odb: $(call hash,build/$(1)/route.odb flow/$(1)/finish.tcl flow/$(1)/setup.tcl flow/$(1)/$(1).sdc $(BACKEND_LIB))
@@ -73,5 +72,7 @@ views-$(1): build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical
   build/$(1)/final.gds build/$(1)/reports/final.png
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call backend_rules,$(level))))
+
+build/sig_bank/final.odb: $(call hash,flow/lib/names.tcl)
 
 backend-all views-all: $(foreach level,$(PARTITIONS),views-$(level))

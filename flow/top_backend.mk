@@ -1,7 +1,7 @@
 # Top back end: scan, clock tree, routing, fill, GDS and hand-off views, on
 # the partitions' views. Its runs keep 12 threads, so that they repeat exactly.
 TOP_THREADS := 12
-TOP_LIB := $(FLOW_LIB) flow/lib/backend.tcl flow/mus_top/setup.tcl flow/mus_top/mus_top.sdc
+TOP_LIB := $(FLOW_LIB) flow/lib/backend.tcl flow/lib/names.tcl flow/mus_top/setup.tcl flow/mus_top/mus_top.sdc
 TOP_VIEWS := $(foreach level,$(PARTITIONS),build/$(level)/$(level)_slow.lib build/$(level)/$(level)_typical.lib \
   build/$(level)/$(level)_fast.lib)
 TOP_GDS := $(foreach level,$(PARTITIONS),build/$(level)/final.gds)

@@ -1,6 +1,7 @@
 source flow/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/names.tcl
 
 set level mus_top
 set top_layer M7
@@ -93,17 +94,6 @@ proc buffer_gated_outputs {buffer} {
     set name [string map {[ _ ] {}} [$bterm getName]]
     insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name ${name}_port_buffer \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  }
-}
-
-# Port buffers named after a bus bit carry brackets in their instance name,
-# which the sign-off extraction cannot match to the netlist's escaped name.
-proc rename_bracketed_instances {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[string match {*[[]*} $name] && [string match *_port_buffer* $name]} {
-      $inst rename [string map {[ _ ] {}} $name]
-    }
   }
 }
 
