@@ -182,6 +182,126 @@ cells and macros over the core.
      - LVS passes
      - 2,011 (14,542 cells)
      - 8ea2e23
+   * - route-3
+     - correlator
+     - routed, filled, GDS and views
+     - +30.1 (flow)
+     - 0
+     - 
+     - 0
+     - 0 markers
+     - 3,887 (28,756 cells)
+     - 98ae110
+   * - corr-signoff-3
+     - correlator
+     - whole sign-off run, SIGNOFF PASS, recorded
+     - +30.0
+     - 0
+     - +7.6
+     - 0
+     - DRC and LVS pass
+     - 3,855 (cells), core 5,671
+     - 98ae110
+   * - scan-3
+     - sig_bank
+     - scan, ten chains of 262 flops
+     - +13.7
+     - 0
+     - 
+     - 
+     - 
+     - 1,814 (13,039 cells)
+     - df093e5
+   * - grt-2
+     - mus_top
+     - trial global route on bank views from its global route
+     - +11.7
+     - 0
+     - +5.0 (flow, FF)
+     - 0
+     - 16,571 after iteration 0, 3,873 after 1
+     - 2,704 (17,635 cells)
+     - 994348d
+   * - grt-3
+     - mus_top
+     - trial as grt-2 with the sparser M5 and M6 straps
+     - +2.2
+     - 0
+     - +5.0 (flow, FF)
+     - 0
+     - 9,170 after iteration 0, 1,729 after 1, 1,120 after 2
+     - 2,683 (17,467 cells)
+     - 994348d
+   * - grt-3
+     - sig_bank
+     - global route, ten chains
+     - +20.2
+     - 0
+     - +10 (flow)
+     - 0
+     - 
+     - 2,046 (14,868 cells)
+     - df093e5
+   * - route-3
+     - sig_bank
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - 
+     - 16 after a second pass
+     - 
+     - 98ae110
+   * - route-4
+     - sig_bank
+     - detailed route at 12 threads, stopped
+     - 
+     - 
+     - 
+     - 
+     - 5 after 20 iterations, 2,635 after the rounds
+     - 
+     - 27b9c60
+   * - route-5
+     - sig_bank
+     - detailed route, 20 iterations, running at landing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ca96b9c
+   * - route-2
+     - mus_top
+     - trial detailed route on grt-3
+     - 
+     - 
+     - 
+     - 
+     - 0 after 5 iterations (27 min at 8 threads)
+     - 
+     - 27b9c60
+   * - timing-2
+     - mus_top
+     - trial sign-off timing on route-2
+     - -9.8
+     - -9.8
+     - -117 SS, -53 FF
+     - 
+     - 
+     - 2,590 (cells)
+     - 27b9c60
+   * - grt-4
+     - mus_top
+     - trial global route and single-corner hold stage
+     - +10.5
+     - 0
+     - +15 (flow, each corner alone)
+     - 0
+     - 
+     - 2,699 (17,633 cells) before the hold stage
+     - 749cc81
 
 Records
 =======
@@ -396,3 +516,70 @@ supply: M3 spacing (637) and M4 shorts (307) against the pads of the M2 to M5
 via stacks, which stand at every M5 strap (2.16 um apart) on every rail. The
 top's own cells draw little current, so the top's M5 and M6 straps now stand
 8.64 um apart, which leaves a quarter of the stacks.
+
+Bank routing after the scan change
+----------------------------------
+
+The bank was routed again from its new global route (+20.2 ps) with ten
+chains. Three ways of ending the route were tried:
+
+#. Route-3 stopped the router after 20 iterations, rerouted the nets of the
+   6 markers left, and let the router run its default iterations again. The
+   second pass fell from 76 markers to 16 and then ran its tile iterations
+   on one thread for 3 to 5 minutes each. It was stopped.
+#. Route-4, at 12 threads, reached 5 markers after 20 iterations (M3 spacing
+   against the via stacks of the grid and two shorts, all within 4 um of
+   (49, 25) at the mouth of the capture channel). The nets with a pin within
+   2 um of a marker were then rerouted in rounds of 4 iterations. The first
+   round gave 1,349 markers at its first iteration and 196 at its fourth, the
+   second rerouted 667 nets and began at 2,635, so the rounds were stopped.
+#. Route-5 stops after 20 iterations and keeps what is left.
+
+Top trials on the bank's global-route views
+-------------------------------------------
+
+While the bank was routed, a trial top was built on views written from the
+bank's global route of the same netlist (its LEF matches the routed bank's,
+its timing is estimated), so that the top's flow could be judged ahead of
+the bank. These runs are not the top's flow output from make.
+
+With the sparser M5 and M6 straps (grt-3), the trial top routed to no marker
+in five iterations and 27 minutes at 8 threads (route-2)::
+
+  [INFO DRT-0199]   Number of violations = 9723.
+  [INFO DRT-0199]   Number of violations = 1643.
+  [INFO DRT-0199]   Number of violations = 1127.
+  [INFO DRT-0199]   Number of violations = 35.
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The sign-off command's timing, electrical, structure and crossing checks on
+its final database (timing-2) found::
+
+  fail setup/func/SS: -0.009826 ns, u_ingress.read_ptr_q[1]_reg/QN to
+       u_ingress.g_bank_parameter[2].u_parameter_gate.u_icg/ENA; 1 of 10589 endpoints miss
+  fail hold/func/SS: -0.117 ns, scan_in[0] to u_axi.aw_valid_q_reg/SI; 81 of 10589 endpoints miss
+  fail hold/shift/FF: -0.053412 ns, axi_pf_shift[1]_reg/QN to pf_shift[1]_reg/D; 282 of 10589 endpoints miss
+  fail slew/func/SS: 13 pins over; worst _15514_/A 0.5354 ns (at most 0.32)
+  fail port_buffers: 3 ports meet logic with no buffer or pad between: s_axi_arready, s_axi_bvalid, s_axi_rvalid
+  fail SS: 96 of 15629 loaded nets have no or partial parasitics: net4303, net4304, ...
+  fail slew/func/TT: 134.21 ps (at most 60), u_clocks.div_q_reg/CLK
+
+The flow's sessions hold both corners, so they leave hold into the AXI
+registers out (the divided clock would take the slow latency at the fast
+corner), and they never time shift mode, where ``test_mode`` brings ``clk``
+through the clock mux to the AXI registers. A new stage after global route
+repairs hold at the fast corner alone and then at the slow corner alone, in
+shift and then functional mode, repairs slew to 220 ps and setup, and routes
+globally afresh. ``test_mode`` reaches all five partitions and the clock mux
+on one wire, and its slew is now repaired with its case analysis lifted. The
+divider and the clock mux take the clock from the root buffer instead of the
+port's wire. Outputs that leave through a gate get a port buffer, and port
+buffers lose the brackets of their bus bit, which the extraction could not
+match. The configuration lists the two reset crossings, the constant OKAY
+responses and the ignored address bits 1:0.
+
+The trial with these changes (grt-4) repaired 898 hold endpoints in shift
+mode and 92 in functional mode at the fast corner and none at the slow one,
+and its slew repair added 897 buffers, with no overflow after the fresh
+global route. Its detailed route (route-3) was running at this landing.

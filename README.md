@@ -20,18 +20,23 @@ interface [doc/interface.rst](doc/interface.rst), the review table
 
 ## Targets and results
 
+Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup
+uncertainty unless stated. Slack that includes a fakeram arc is an estimate,
+since the macros have a typical view only.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | sig_bank -2.5 ps (routed, flow's extraction), correlator -3.5 ps setup and +7.3 ps hold (whole sign-off run), mus_top +12.2 ps setup and -193 ps hold (global route, partitions as abstracts) | route-2, corr-signoff-2, grt-1 in runs/runs.rst |
+| core clock, setup and hold at every corner, both modes | 1.0 GHz, slack >= 0 | correlator +30.0 ps setup, +7.6 ps hold (whole sign-off run, SIGNOFF PASS); sig_bank +20.2 ps at global route (its route not finished); mus_top +10.5 ps at global route of a trial | corr-signoff-3, 98ae110; sig_bank grt-3; mus_top grt-4 (trial) |
 | pass over 128 users, 8 subbands, 8 layers | 20,000 cycles | 16,987 cycles (`FIGURE pass_cycles`) | bench, a4e778e |
-| read latency, every bank | 8 cycles, identical | 8 cycles for each of the four banks (netlist simulation of the synthesized netlists) | scripts/read_latency.sh, b4a9cbb |
+| read latency, every bank | 8 cycles, identical | 8 cycles for each of the four banks (synthesized netlists) | scripts/read_latency.sh |
 | cells (sig_bank, correlator, mus_top) | 36,000, 50,000, 22,000 | 10,548, 27,104, 11,012 after synthesis | synth-1, 5c7dc6d |
 | utilization at placement | bank 56%, correlator 62% | 56.9%, 62.1% | place-1, 5c7dc6d |
-| SLVT share, each level | at most 32% | bank 3.9%, correlator 21.3%, top 4.4% (placed) | place-1, 5c7dc6d |
-| scan chains | within a level, at most 300 flops | bank 8 chains, correlator 12, top 16 of 265 to 266 flops | scan stage |
+| SLVT share, each level | at most 32% | bank 6.0%, correlator 21.9%, top 7.6% | sig_bank grt-3, correlator route-3, mus_top grt-4 (trial) |
+| scan chains | within a level, at most 300 flops | bank 10 chains of 262, correlator 12 of 230, top 16 of 265 to 266 | scan-3, df093e5 |
 | die outline | aspect at most 1.3 | 254.016 x 238.14 um, aspect 1.07 | place-1 |
-| static IR drop, top share | 2% | 5.33% VDD, 7.73% VSS at a 50 um bump pitch (placed grid, not met) | scripts/ir_top.tcl |
-| testbench, coverage, mutants | BENCH PASS, 90% lines and branches, 26 of 30 and 14 of 20 | 11 runs pass in 24 s; 99.7% lines and branches; 30 of 30 and 18 of 20 at the top | signoff --only function, a4e778e |
+| static IR drop, correlator | 1% | 0.15% | corr-signoff-3 |
+| static IR drop, top share | 2% | 1.32% VDD, 1.25% VSS on the earlier global-route top, with the bank's power taken as 12 mW (no final top yet) | scripts/ir_top.tcl, 81a2641 |
+| testbench, coverage, mutants | BENCH PASS, 90% lines and branches, 26 of 30 and 14 of 20 | 12 runs pass; 99% lines and branches; 30 of 30 and 18 of 20 at the top | signoff --only function, CI |
 
 ## Status
 
@@ -39,33 +44,30 @@ The design is **not signed off**. What stands:
 
 - The specification, interface, review table, reference model, RTL of every
   level and the self-checking testbench are complete. The testbench's 12 runs
-  pass on the RTL in about 3 s of simulation, with 99% of lines and branches
-  covered at every level and the mutant bars met at every level.
-- **RTL freeze.** The RTL is frozen at this landing. The die is 254.016 x
-  238.14 um (aspect 1.07). Each bank is 90.744 x 103.14 um at 56.9%
-  utilization after placement, the correlator 58.344 x 103.14 um at 62.1%.
-  Later changes go in as ECOs.
-- The correlator is routed, filled and streamed to GDS with its views, and a
-  whole sign-off run passed 24 checks, DRC, LVS, equivalence, gate
-  simulation, power and IR drop among them, and failed setup slack (-3.5 ps at
-  SS on 2 endpoints) and the reset port's input buffer (run corr-signoff-2 in
-  runs/runs.rst, recorded in runs/signoff.csv). A first ECO for both misses failed in its
-  incremental reroute and is recorded there.
-- The bank is routed to GDS, but its first whole sign-off run found two of
-  its three SRAM clock pins on the wrong net after the clock tree, so gate
-  simulation, equivalence and power fail on its final netlist (run
-  bank-signoff-1). The flow's reattachment of macro clock pins is the next
-  fix.
-- The top is placed, scanned, clocked and globally routed with the partitions'
-  placement abstracts (no overflow, +12.2 ps setup, hold not met at -193 ps
-  SS and -135 ps FF). Detailed routing did not finish, so the top has no GDS,
-  no views and no sign-off run.
-- The top's own static IR-drop check fails (5.33% VDD, 7.73% VSS against 2%
-  at a 50 um bump pitch); the M7 straps that feed the correlator are the
-  bottleneck.
-- Not written yet: the scan shift simulation through every chain and the
-  clock-pin slew, latency and skew report across both levels. Flat timing has
-  run only on the synthesized netlists, without parasitics.
+  pass on the RTL, with 99% of lines and branches covered and the mutant bars
+  met at every level.
+- **RTL freeze.** The RTL is frozen. Its last change gave each bank ten scan
+  chains in place of eight, whose 327 flops broke the limit of 300 (commit
+  df093e5). The die is 254.016 x 238.14 um (aspect 1.07). Each bank is
+  90.744 x 103.14 um at 56.9% utilization after placement, the correlator
+  58.344 x 103.14 um at 62.1%. Later changes go in as ECOs.
+- The correlator is signed off: its whole sign-off run ends in SIGNOFF PASS
+  (run corr-signoff-3, recorded in runs/signoff.csv).
+- The bank with ten chains is placed, scanned, clocked and globally routed
+  (+20.2 ps). Its detailed route (20 iterations at 12 threads, run route-5)
+  was still running at this landing, so it has no final database, GDS or
+  sign-off run yet. Its earlier route ended with a handful of markers at the
+  mouth of the capture channel, against the grid's via stacks.
+- The top has no final database yet, since it stands on the bank's routed
+  views. A trial top built on views written from the bank's global route
+  routed to no marker in about 27 minutes. Timed by the sign-off command, it
+  showed the hold misses around the AXI registers and in shift mode, the
+  test_mode slew and the unbuffered AXI outputs that the top's flow now
+  repairs in a stage of single-corner sessions (see runs/runs.rst).
+- Own checks written and seen to fail on a bad input: the four-state Icarus
+  check, the read latency, the scan shift through every chain, the clock
+  report across both levels, the level figures, the top's IR drop and flat
+  timing. Those that need the final top netlist have not run on it.
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure.
 
@@ -78,7 +80,7 @@ holds every generated file and may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the checks of every landing (about 20 minutes) |
+| `make ci` | the test command: the checks of every landing (about 5 minutes) |
 | `make place-all` | synthesis, floorplan, power grid and placement of every level |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off runs and the project's own checks |
 | `make bench` | the testbench on the RTL through the sign-off command |
