@@ -302,6 +302,26 @@ cells and macros over the core.
      - 
      - 2,699 (17,633 cells) before the hold stage
      - 749cc81
+   * - route-3
+     - mus_top
+     - trial detailed route on grt-4, filled
+     - -32.2 (flow)
+     - -84.3
+     - 
+     - 0
+     - 0 markers
+     - 2,921 (19,520 cells)
+     - ca96b9c
+   * - timing-3
+     - mus_top
+     - trial sign-off timing, electrical, structure and crossings on route-3
+     - -32.2
+     - -84.3
+     - -7.3 FF func, -7.9 FF shift
+     - 
+     - 
+     - 
+     - ca96b9c
 
 Records
 =======
@@ -582,4 +602,34 @@ responses and the ignored address bits 1:0.
 The trial with these changes (grt-4) repaired 898 hold endpoints in shift
 mode and 92 in functional mode at the fast corner and none at the slow one,
 and its slew repair added 897 buffers, with no overflow after the fresh
-global route. Its detailed route (route-3) was running at this landing.
+global route. Its detailed route (route-3) reached no marker in 7
+iterations and 46 minutes at 4 threads, and the sign-off checks on it (timing-3) now pass structure,
+crossings, electrical and parasitics. What is left::
+
+  fail setup/func/SS: -0.032247 ns, u_ingress.read_ptr_q[1]_reg/QN to
+       u_ingress.g_bank_parameter[2].u_parameter_gate.u_icg/ENA; 3 of 10589 endpoints miss
+  fail hold/func/FF: -0.007266 ns, u_ingress.write_subband[0]_reg/QN to bank_wr_valid[0]_reg/SI; 12 endpoints
+  fail hold/shift/FF: -0.007878 ns, scan_in[15] to bank_dr_valid[2]_reg/SI; 14 endpoints
+  fail slew/func/TT: 62.452 ps (at most 60), u_crossbar.station_valid_q[3]_reg/CLK; 1 of 4257 pins
+
+The setup miss is a clock gate's enable: ``read_ptr_q[1]`` drives 95 loads
+through two buffers (174 ps in the second), and the gate sits on the early
+branch of the tree that also feeds the partitions' pins, so its check has
+about 100 ps less than a register's. Splitting that fanout, or clocking the
+ingress gates from the register branch, is the next change. The hold misses
+are under 8 ps at FF on scan links, within reach of an ECO on the routed
+database.
+
+Bank route to GDS
+-----------------
+
+Route-5 stopped after its 20 iterations with 5 markers, all at the mouth of
+the capture channel::
+
+  [INFO DRT-0199]   Number of violations = 5.
+  violation type: Metal Spacing (4, M3 against VDD and VSS via stacks)
+  violation type: Short (1)
+
+The bank was then filled, streamed to GDS and given its views (flow's
+extracted setup +6.9 ps). The markers need a change at the channel's mouth:
+no M2 to M5 via stacks inside the channel, or a channel a few tracks wider.
