@@ -322,6 +322,16 @@ cells and macros over the core.
      - 
      - 
      - ca96b9c
+   * - bank-signoff-2
+     - sig_bank
+     - whole sign-off run, recorded
+     - +6.9
+     - 0
+     - +2.2
+     - 0
+     - 5 markers, 1 short in LVS, DRC passes
+     - 1,984 (cells), core 8,943
+     - a23f522
 
 Records
 =======
@@ -633,3 +643,48 @@ the capture channel::
 The bank was then filled, streamed to GDS and given its views (flow's
 extracted setup +6.9 ps). The markers need a change at the channel's mouth:
 no M2 to M5 via stacks inside the channel, or a channel a few tracks wider.
+
+Bank sign-off run
+-----------------
+
+The whole sign-off run of the ten-chain bank (bank-signoff-2, recorded in
+runs/signoff.csv) passed 25 checks, equivalence, RTL, gate simulation,
+slack, electrical, power (19.5 mW on the workload), IR drop (0.21%), DRC and
+the mutants among them, and failed two::
+
+  FAIL  lvs     fail shorts: 1 shorts: _06722_ to net797
+  FAIL  clocks  fail slew/func/TT: 86.881 ps (at most 60), u_metric.eligible[23]_reg/CLK; 3 of 2616 pins over
+  OPEN  routing fail rules/Metal_Spacing/M3: 4 ... fail rules/Short/M3: 1
+
+.. list-table:: Bank before and after
+   :header-rows: 1
+
+   * - figure
+     - bank-signoff-1 (eight chains)
+     - bank-signoff-2 (ten chains)
+   * - setup slack at SS
+     - -6.1 ps
+     - +6.9 ps
+   * - hold slack
+     - not read
+     - +2.2 ps
+   * - macro clock pins on the register tree
+     - 1 of 3
+     - 3 of 3
+   * - pins over the 0.32 ns slew limit
+     - 11
+     - 0
+   * - inputs without a buffer
+     - 4
+     - 0
+   * - router markers
+     - 0
+     - 5
+   * - clock pins over 60 ps at TT
+     - not read
+     - 3
+
+The short and the markers are those of route-5 at the capture channel's
+mouth. The three clock pins hang on one leaf of the register tree and need
+their leaf split or a stronger leaf buffer. Both are for the next run of
+the bank.

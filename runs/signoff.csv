@@ -13,14 +13,15 @@ correlator,synth_cells,27104
 correlator,timed_endpoints,11120
 correlator,wire_length_um,116699
 sig_bank,bench_pass_cycles,16987
-sig_bank,cell_area_um2,1949.4
+sig_bank,cell_area_um2,1984.16
 sig_bank,core_area_um2,8942.79
 sig_bank,die_area_um2,9359.34
 sig_bank,excepted_endpoints,0
 sig_bank,exceptions,1
-sig_bank,hold_slack_ns,0.001452
+sig_bank,hold_slack_ns,0.00223
 sig_bank,period_ns,1
-sig_bank,setup_slack_ns,-0.006096
-sig_bank,synth_cells,10548
-sig_bank,timed_endpoints,11848
-sig_bank,wire_length_um,114312
+sig_bank,power_mw,19.5401
+sig_bank,setup_slack_ns,0.006949
+sig_bank,synth_cells,10550
+sig_bank,timed_endpoints,11852
+sig_bank,wire_length_um,117667
