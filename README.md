@@ -35,7 +35,7 @@ since the macros have a typical view only.
 | scan chains | within a level, at most 300 flops | bank 10 chains of 262, correlator 12 of 230, top 16 of 265 to 266 | scan-3, df093e5 |
 | die outline | aspect at most 1.3 | 254.016 x 238.14 um, aspect 1.07 | place-1 |
 | static IR drop, partitions | 1% | correlator 0.15%, bank 0.21% | corr-signoff-3, bank-signoff-2 |
-| static IR drop, top share | 2% | 1.32% VDD, 1.25% VSS on the earlier global-route top, with the bank's power taken as 12 mW (no final top yet) | scripts/ir_top.tcl, 81a2641 |
+| static IR drop, top share | 2% | 1.81% VDD, 1.86% VSS on the trial top of route-3, with the partitions' workload power (no final top of the flow yet) | scripts/ir_top.tcl, route-3 (trial) |
 | testbench, coverage, mutants | BENCH PASS, 90% lines and branches, 26 of 30 and 14 of 20 | 12 runs pass; 99% lines and branches; 30 of 30 and 18 of 20 at the top | signoff --only function, CI |
 
 ## Status
