@@ -51,7 +51,8 @@ build/$(1)/synth.v: $(call hash,rtl/$(1).sv flow/$(1)/synth.tcl flow/platform.tc
 	  > /dev/null || \
 	  { tail -30 build/$(1)/logs/synth.log; exit 1; }
 	sed -n 's|.*build/hash/\(.*\)\.md5$$$$|\1|p' build/$(1)/synth.d | while read file; do \
-	  mkdir -p build/hash/$$$$(dirname $$$$file); md5sum $$$$file > build/hash/$$$$file.md5; done
+	  mkdir -p build/hash/$$$$(dirname $$$$file); \
+	  md5sum $$$$file | cmp -s - build/hash/$$$$file.md5 || md5sum $$$$file > build/hash/$$$$file.md5; done
 	touch $$@
 
 -include build/$(1)/synth.d

@@ -1,6 +1,6 @@
 source flow/mus_top/setup.tcl
 source flow/lib/backend.tcl
-open_top_stage route 1
+open_top_stage eco 1
 
 fill_rows
 save_final $level

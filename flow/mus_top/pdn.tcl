@@ -6,8 +6,11 @@ open_stage $level floorplan
 # at every strap and rail blocked M3 and M4 in the crowded row: two thirds of
 # the router's markers there after its first iterations touched the grid.
 # M7 straps then reach the M8 and M9 mesh that carries the supply over the
-# die, with the top's pins on M9. M7 straps are kept narrow and sparse, since
-# M7 also carries the top's north-south signals over the partitions.
+# die, with the top's pins on M9. The M7 straps feed the partitions' M6
+# pins: 10.8 um apart they left 2.13% of static drop at sign-off (top-run1,
+# limit 2%), and 3.6 um apart the top's own IR check read a sixth less on the
+# same bumps. M7 carries few signals at the top (70 of 443,962 tracks at
+# global route), so the straps may take two fifths of it.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -20,7 +23,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 3.6 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 # V6 between wide straps needs the wider cut pitch of the deck's V6 spacing

@@ -1,7 +1,7 @@
 source flow/sig_bank/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/names.tcl
-open_backend_stage $level route 1
+open_backend_stage $level eco 1
 
 rename_bracketed_instances
 fill_rows

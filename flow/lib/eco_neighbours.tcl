@@ -1,0 +1,54 @@
+# Engineering change: the nets around new cells (with flow/lib/eco.tcl).
+
+# Nets of the cells within margin um of a new or resized cell: a new cell
+# can take the access points of its neighbours' pins, and the detailed
+# router then stops on them (DRT-1231) unless their nets are routed again.
+proc nets_beside_changed_cells {before margin} {
+  set grow [ord::microns_to_dbu $margin]
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                     [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+  }
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach other $boxes {
+      if {[boxes_meet $rect $other]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# New and resized cells keep a site free on either side when they are
+# legalised, so that no standing cell gets a new neighbour: a new neighbour
+# can leave a pin without an access point, and the detailed router then
+# stops on it (DRT-1231).
+proc pad_changed_cells {before} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before $inst] || [dict get $before $inst] ne [[$inst getMaster] getName]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    set_placement_padding -instances [get_cells $names] -left 1 -right 1
+  }
+  return [llength $names]
+}
