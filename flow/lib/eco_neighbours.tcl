@@ -52,3 +52,41 @@ proc pad_changed_cells {before} {
   }
   return [llength $names]
 }
+
+# Detailed routing of an engineering change. Where the router stops on a pin
+# without an access point (DRT-1231), often on a net that the change did not
+# touch, the nets of that pin's cell lose their wires too and the route
+# starts again, up to the given number of times.
+proc route_change {level top_layer iterations retries} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt <= $retries} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc build/$level/reports/eco.drc -droute_end_iter $iterations -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt == $retries} {
+      error "detailed route of the change failed: $message"
+    }
+    foreach {match pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no cell for $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          puts "no access point at $pin: [$net getName] is routed again"
+        }
+      }
+    }
+    global_route -start_incremental
+    global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
+  }
+}
+

@@ -19,19 +19,6 @@ proc write_partition_view {level corner} {
   set ::clock_tree_built 1
   set ::timing_view 1
   read_sdc flow/$level/$level.sdc
-  # The fast view serves hold at the top, but write_timing_model takes each
-  # arc from the late path: with the constraints' late derate the bank's
-  # clock-to-output came out 50 ps over its early arrival, and the top read
-  # hold from the bank 35 ps better than flat timing did (top-run1). The
-  # fast view is therefore written with the late derates set to the
-  # constraints' early ones.
-  if {$corner eq "fast"} {
-    set_timing_derate -late -cell_delay -net_delay 0.95
-    set srams [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64}]
-    if {[llength $srams]} {
-      set_timing_derate -late -cell_delay 0.90 $srams
-    }
-  }
   extract_routed build/$level/final_$corner.spef
   report_insertion_delay build/$level/reports/final_$corner.insertion
   write_timing_model -library_name ${level}_$corner -cell_name $level \

@@ -30,6 +30,13 @@ foreach mode {shift func} {
 }
 puts "[pad_changed_cells $before] new cells padded by a site"
 place_new_cells $before
-reroute_nets $level $top_layer [concat [nets_of_changed_cells $before] \
-  [nets_beside_changed_cells $before 0.5]] 15
+set nets [lsort -unique [concat [nets_of_changed_cells $before] [nets_beside_changed_cells $before 0.5]]]
+puts "rerouting [llength $nets] nets"
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
+route_change $level $top_layer 15 5
 save_stage $level eco
