@@ -80,6 +80,6 @@ build/sig_bank/eco.odb: $(call hash,build/sig_bank/route.odb flow/eco_extract.tc
 	$(call run_openroad,sig_bank,flow/eco_extract.tcl,eco_extract,NUM_CORES=8)
 	$(call run_openroad,sig_bank,flow/sig_bank/eco.tcl,eco,NUM_CORES=8)
 
-build/sig_bank/final.odb: $(call hash,flow/lib/names.tcl build/sig_bank/eco.odb)
+build/sig_bank/final.odb: $(call hash,flow/lib/names.tcl build/sig_bank/eco.odb flow/lib/eco.tcl flow/lib/eco_neighbours.tcl)
 
 backend-all views-all: $(foreach level,$(PARTITIONS),views-$(level))

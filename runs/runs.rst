@@ -264,12 +264,12 @@ cells and macros over the core.
      - 27b9c60
    * - route-5
      - sig_bank
-     - detailed route, 20 iterations, running at landing
+     - detailed route, 20 iterations
+     - +6.9 (flow, extracted)
+     - 0
      - 
      - 
-     - 
-     - 
-     - 
+     - 5 markers, 1 of them a short
      - 
      - ca96b9c
    * - route-2
@@ -332,6 +332,56 @@ cells and macros over the core.
      - 5 markers, 1 short in LVS, DRC passes
      - 1,984 (cells), core 8,943
      - a23f522
+   * - top-run1
+     - mus_top
+     - the flow's top on the bank's route-5 views, routed, filled, GDS
+     - +0.8 (sign-off)
+     - 0
+     - -5.2 FF shift (sign-off)
+     - 0
+     - 0 markers after 18 min at 12 threads
+     - 2,970 (19,993 cells)
+     - cdc2d09
+   * - eco-1
+     - sig_bank
+     - change on route-5: leaf split, hold, grid stacks, reroute
+     - +6.3 (flow)
+     - 0
+     - +4.6 (flow)
+     - 
+     - 0 markers after 17 iterations (71 min at 8 threads)
+     - 2,047 (14,878 cells)
+     - 84f9c9d
+   * - bank-signoff-3
+     - sig_bank
+     - whole sign-off run on eco-1
+     - +6.3
+     - 0
+     - +5.2
+     - 
+     - routing and LVS pass; 25 loose grid pads
+     - 1,985 (cells), core 8,943
+     - 84f9c9d
+   * - top-run2
+     - mus_top
+     - denser M7 straps, routed, hold change on the routed top, GDS
+     - +6.1 (flow)
+     - 0
+     - 
+     - 0
+     - 0 markers; change: 97 hold buffers, 1,476 nets routed again to 0
+     - 2,941 (19,700 cells)
+     - 4a751a0
+   * - top-signoff-1
+     - mus_top
+     - whole sign-off run on top-run2, recorded
+     - +6.1
+     - 0
+     - +6.5
+     - 0
+     - 2 markers (M6.AUX.3) in 125 sampled windows
+     - 2,841 (cells), die 60,491
+     - 4a751a0
 
 Records
 =======
@@ -688,3 +738,113 @@ The short and the markers are those of route-5 at the capture channel's
 mouth. The three clock pins hang on one leaf of the register tree and need
 their leaf split or a stronger leaf buffer. Both are for the next run of
 the bank.
+
+The top on the routed bank (top-run1)
+-------------------------------------
+
+The flow's own top ran from synthesis to GDS on the views of the bank's
+route-5 (all stages in 25 minutes at 12 threads; detailed route 18 minutes to
+no marker). The views stage stopped once on a ``return`` outside a
+procedure in flow/mus_top/views.tcl, which was mended. The sign-off command's
+logic, layout and timing groups on it (no DRC) passed all but two::
+
+  fail hold/func/FF: -0.00388 ns, u_ingress.g_entry[1].user_q[6]_reg/QN to bank_fb_valid[1]_reg/D; 4 of 10589 endpoints
+  fail hold/shift/FF: -0.005225 ns, axi_mask[79]_reg/QN to mask[79]_reg/D; 7 of 10589 endpoints
+  fail drop/VDD: 2.1307 % (at most 2), 14.9 mV at u_bank1 (47.52, 53.732)
+  fail drop/VSS: 2.0906 % (at most 2), 14.6 mV at u_bank2 (206.472, 186.184)
+
+Setup was +0.8 ps. The hold stages repair on placement estimates, and the
+routed wires took up to 20 ps from a few endpoints: a stage after routing
+(flow/mus_top/eco.tcl) now repairs hold at FF in both modes on the routed
+top's own extracted parasitics. The drop sits in the partitions, which the
+top feeds from M7 straps 10.8 um apart; the top's own IR check, run on the
+power grid alone with the partitions' workload power, read 1.74% and 1.83%
+with that grid, 1.52% and 1.60% with straps 5.4 um apart, and 1.46% and
+1.45% at 3.6 um. M7 carries 70 of 443,962 tracks of signal demand at the
+top, so the straps now stand 3.6 um apart (flow/mus_top/pdn.tcl).
+
+The change on the routed bank (eco-1)
+-------------------------------------
+
+flow/sig_bank/eco.tcl works on route-5's database: it splits each clock leaf
+whose register or macro clock pins see more than 50 ps of slew at TT, repairs
+hold at FF to 6 ps on extracted parasitics, takes out the grid's M2 to M5 via
+stacks within 1 um of the route's markers where the rail keeps another stack,
+and routes the touched nets and those near the markers again::
+
+  clock leaf clknet_leaf_31_clk_regs: worst sink slew 86.9 ps at TT, 6 of 12 sinks moved to clkbuf_leaf_31_clk_regs_split
+  [INFO RSZ-0032] Inserted 9 hold buffers.
+  grid stack of VDD taken out at (49.8, 25.65), 1 left on its rail   (25 stacks in all)
+  rerouting 116 nets
+  [INFO DRT-0199]   Number of violations = 730.   (iteration 0)
+  [INFO DRT-0199]   Number of violations = 0.     (iteration 16)
+
+A first try extracted the parasitics in the same session before routing: the
+router then read the extracted wires as broken (``Error2: bp.y() >= ep.y()``)
+and counted 588,376 markers in its first iteration. The extraction now runs
+in a session of its own (flow/eco_extract.tcl). Trials that only split the
+clock leaves or only thinned the stacks stood at 387 and 407 markers after
+three iterations.
+
+The bank's whole run on it (bank-signoff-3) now passes routing and LVS (no
+marker, no short) and slack (setup +6.3 ps, hold +5.2 ps), but fails::
+
+  fail connected/VDD: 12 pins and shapes are cut off: M3 (47.595um, 24.013um) - (47.685um, 24.047um), ...
+  fail connected/VSS: 13 pins and shapes are cut off: M3 (47.403um, 24.283um) - (47.493um, 24.317um), ...
+  error drop/VDD: VDD is not in one piece; see the check grid
+  fail slew/func/TT: 76.749 ps (at most 60), u_metric.eligible[21]_reg/CLK; 2 of 2616 pins over
+
+The grid's via stacks have M3 pads drawn as wires of their own, and the
+change took out the vias alone: the bank's finish stage now removes supply
+pads under 0.2 um that no M2 to M5 via touches (25 on this database). The
+leaf split moved the six sinks farthest from the buffer, which lie on both
+sides of it, and placed the new buffer at their centre, next to the old one:
+the slew at the east end fell from 86.9 to 76.7 ps only. A split by side of
+the buffer is the next change.
+
+The top with the change after routing (top-run2, top-signoff-1)
+---------------------------------------------------------------
+
+The second top run has the denser M7 straps and the change after routing.
+On the top, the first try of that change stopped in the detailed router::
+
+  [ERROR DRT-1231] Pin u_crossbar.g_station\[1\].sig_q\[151\]_reg/SI does not have access point
+
+New cells now keep a site free on either side when they are legalised, and
+where the router still stops on a pin without an access point, the nets of
+that pin's cell are routed again and the route starts over (flow/lib/
+eco_neighbours.tcl). On top-run2 the change added 97 hold buffers in shift
+mode (none were needed in functional mode) and routed 1,476 nets again to no
+marker in 5 iterations.
+
+The whole sign-off run on it (top-signoff-1, recorded in runs/signoff.csv)
+passes slack in both modes at every corner (setup +6.1 ps, hold +6.5 ps),
+IR drop, power (97.1 mW), routing, LVS, equivalence, RTL, gate simulation,
+crossings and the rest, and leaves four items::
+
+  fail rule/M6.AUX.3: 2 of 'M6 may not bend' at (95.19, 132.71) in mus_top, (95.30, 132.71) in mus_top
+  fail slew/func/TT: 60.249 ps (at most 60), u_axi.w_valid_q_reg/CLK; 1 of 4257 pins over
+  fail capacitance/func/SS: 1 pins over; worst _09559_/Y 23.56 fF (at most 23.04)
+  fail sig_bank: build/signoff/sig_bank/report.json says FAIL   (levels)
+
+Flat timing and the partitions' fast views
+------------------------------------------
+
+scripts/flat_timing.tcl on top-run1 read hold -35.5 ps at FF from
+``u_bank0/mt_metric[10]_reg`` to ``u_select.slot_metric_q[10]_reg``, where the
+sign-off command, timing the banks by their views, read -2.7 ps. In the flat
+netlist the bank's register is clocked 236.7 ps after the clock port and its
+output reaches the top 48.5 ps later; the bank's fast view gives 215.7 ps from
+its clock pin to the port, about 50 ps more than the bank's own early arrival
+(122 ps of tree, 39 ps of clock-to-output, 9 to 29 ps of inverter).
+Setting the late derate to the early one while writing the fast view did
+not change it (215.8 ps before, 215.7 ps after, with eco-1 in between):
+write_timing_model does not apply set_timing_derate, so that change was taken
+out again. On top-run2 flat timing still reads::
+
+  flat func slow: FAIL, setup 5.5 ps, hold -0.3 ps
+  flat func fast: FAIL, setup 254.8 ps, hold -25.8 ps
+  worst hold u_bank3/mt_metric[8]_reg/QN to u_select.slot_metric_q[44]_reg/D
+
+The top's hold repair needs the partitions' early arrival: views written for
+hold from the early path, or a hold margin on the paths out of the partitions.

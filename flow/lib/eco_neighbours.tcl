@@ -90,3 +90,43 @@ proc route_change {level top_layer iterations retries} {
   }
 }
 
+# The M3 and M4 pads of the grid's via stacks that an engineering change took
+# out stay behind as loose shapes (flow/lib/eco.tcl removed the vias alone):
+# each supply pad under 0.2 um on a side that no M2-M3, M3-M4 or M4-M5 via
+# of its net touches goes.
+proc remove_loose_grid_pads {} {
+  set limit [ord::microns_to_dbu 0.2]
+  set removed 0
+  foreach name {VDD VSS} {
+    set vias {}
+    set pads {}
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          if {[regexp {^VIA(23|34|45)_} [via_name $sbox]]} {
+            lappend vias [sbox_rect $sbox]
+          }
+        } elseif {[[$sbox getTechLayer] getName] in {M3 M4} &&
+                  [$sbox getDX] < $limit && [$sbox getDY] < $limit} {
+          lappend pads $sbox
+        }
+      }
+    }
+    foreach pad $pads {
+      set rect [sbox_rect $pad]
+      set touched 0
+      foreach via $vias {
+        if {[boxes_meet $rect $via]} {
+          set touched 1
+          break
+        }
+      }
+      if {!$touched} {
+        odb::dbSBox_destroy $pad
+        incr removed
+      }
+    }
+  }
+  puts "loose grid pads removed: $removed"
+  return $removed
+}

@@ -1,8 +1,11 @@
 source flow/sig_bank/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/names.tcl
+source flow/lib/eco.tcl
+source flow/lib/eco_neighbours.tcl
 open_backend_stage $level eco 1
 
+remove_loose_grid_pads
 rename_bracketed_instances
 fill_rows
 save_final $level
