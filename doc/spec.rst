@@ -790,7 +790,7 @@ partition's straps.
      - 0.288 um, a pair every 8.64 um
    * - M7
      -
-     - 0.544 um, a pair every 10.8 um
+     - 0.544 um, a pair every 3.6 um
    * - M8, M9
      -
      - 1.6 um, a pair every 21.6 um
@@ -798,7 +798,10 @@ partition's straps.
 The top's own cells draw little current, and its crossbar row is the most
 crowded routing of the engine. The via stacks from M2 to M5 at each strap and
 rail block M3 and M4 there, so the top's M5 and M6 straps stand four and two
-times further apart than in the partitions.
+times further apart than in the partitions. The M7 straps feed the
+partitions' M6 pins and carry most of their current: a pair every 10.8 um
+left 2.13% of drop at the top (run top-run1), a pair every 3.6 um 1.84%
+(run top-signoff-1). M7 carries few of the top's signals.
 
 The supply bumps are taken as 16 um pads, each rail's on every second M9
 strap of that rail (43.2 um apart) and in rows 50 um apart, with VDD and VSS

@@ -27,15 +27,15 @@ mus_top,synth_cells,11030
 mus_top,timed_endpoints,21732
 mus_top,wire_length_um,301703
 sig_bank,bench_pass_cycles,16987
-sig_bank,cell_area_um2,1984.16
+sig_bank,cell_area_um2,1985.08
 sig_bank,core_area_um2,8942.79
 sig_bank,die_area_um2,9359.34
 sig_bank,excepted_endpoints,0
 sig_bank,exceptions,1
-sig_bank,hold_slack_ns,0.00223
+sig_bank,hold_slack_ns,0.005179
 sig_bank,period_ns,1
-sig_bank,power_mw,19.5401
-sig_bank,setup_slack_ns,0.006949
+sig_bank,power_mw,19.5528
+sig_bank,setup_slack_ns,0.006294
 sig_bank,synth_cells,10550
 sig_bank,timed_endpoints,11852
-sig_bank,wire_length_um,117667
+sig_bank,wire_length_um,117729
