@@ -382,6 +382,16 @@ cells and macros over the core.
      - 2 markers (M6.AUX.3) in 125 sampled windows
      - 2,841 (cells), die 60,491
      - 4a751a0
+   * - bank-signoff-4
+     - sig_bank
+     - whole sign-off run on eco-1 with the loose pads removed, recorded
+     - +6.3
+     - 0
+     - +5.2
+     - 
+     - 0 markers; DRC, LVS, grid pass
+     - 1,985 (cells), core 8,943
+     - a383ee2
 
 Records
 =======
@@ -799,8 +809,13 @@ change took out the vias alone: the bank's finish stage now removes supply
 pads under 0.2 um that no M2 to M5 via touches (25 on this database). The
 leaf split moved the six sinks farthest from the buffer, which lie on both
 sides of it, and placed the new buffer at their centre, next to the old one:
-the slew at the east end fell from 86.9 to 76.7 ps only. A split by side of
-the buffer is the next change.
+the slew at the east end fell from 86.9 to 76.7 ps only.
+
+With the loose pads removed at finish, the bank's whole run (bank-signoff-4,
+recorded in runs/signoff.csv) passes 27 checks, grid and IR among them
+(0.26% VDD, 0.25% VSS), and leaves only the clock slew of those 2 pins::
+
+  SIGNOFF OPEN sig_bank (not signed off): 27 passed; open: clocks
 
 The top with the change after routing (top-run2, top-signoff-1)
 ---------------------------------------------------------------

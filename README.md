@@ -26,7 +26,7 @@ since the macros have a typical view only.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup and hold at every corner, both modes | 1.0 GHz, slack >= 0 | correlator +30.0 ps setup, +7.6 ps hold (SIGNOFF PASS); sig_bank +6.3 ps setup, +5.2 ps hold; mus_top +6.1 ps setup, +6.5 ps hold with the partitions timed by their views; flat timing across both levels: setup +5.5 ps, hold -25.8 ps at FF | corr-signoff-3, 98ae110; bank-signoff-3, 84f9c9d; top-signoff-1, 4a751a0; flat timing on top-run2 |
+| core clock, setup and hold at every corner, both modes | 1.0 GHz, slack >= 0 | correlator +30.0 ps setup, +7.6 ps hold (SIGNOFF PASS); sig_bank +6.3 ps setup, +5.2 ps hold (SIGNOFF OPEN, clock slew); mus_top +6.1 ps setup, +6.5 ps hold with the partitions timed by their views; flat timing across both levels: setup +5.5 ps, hold -25.8 ps at FF | corr-signoff-3, 98ae110; bank-signoff-4, a383ee2; top-signoff-1, 4a751a0; flat timing on top-run2 |
 | pass over 128 users, 8 subbands, 8 layers | 20,000 cycles | 16,987 cycles (`FIGURE pass_cycles`) | bench, a4e778e |
 | read latency, every bank | 8 cycles, identical | 8 cycles for each of the four banks (final netlists) | scripts/read_latency.sh on top-run2 |
 | cells (sig_bank, correlator, mus_top) | 36,000, 50,000, 22,000 | 10,548, 27,104, 11,012 after synthesis | synth-1, 5c7dc6d |
@@ -34,7 +34,7 @@ since the macros have a typical view only.
 | SLVT share, each level | at most 32% | bank 7.0%, correlator 22.8%, top 8.3% of the final netlists' cells | scripts/check_levels.tcl on eco-1, route-3, top-run2 |
 | scan chains | within a level, at most 300 flops | bank 10 chains of 262, correlator 12 of 230, top 16 of 265 to 266 | scan-3, df093e5 |
 | die outline | aspect at most 1.3 | 254.016 x 238.14 um, aspect 1.07 | place-1 |
-| static IR drop, partitions | 1% | correlator 0.15%; bank 0.21% before its change, not read after it (grid not in one piece) | corr-signoff-3, bank-signoff-2, bank-signoff-3 |
+| static IR drop, partitions | 1% | correlator 0.15%, bank 0.26% VDD and 0.25% VSS | corr-signoff-3; bank-signoff-4, a383ee2 |
 | static IR drop, top share | 2% | sign-off: 1.84% VDD, 1.71% VSS (2.13% and 2.09% with M7 straps three times sparser, top-run1); own check: 1.53% VDD, 1.48% VSS | top-signoff-1, 4a751a0; scripts/ir_top.tcl on top-run2 |
 | testbench, coverage, mutants | BENCH PASS, 90% lines and branches, 26 of 30 and 14 of 20 | 12 runs pass; 99% lines and branches; 30 of 30 and 18 of 20 at the top | signoff --only function, CI |
 
@@ -58,12 +58,11 @@ and has had a whole sign-off run in both modes. What stands:
 - The bank: a scripted change on its routed database (flow/sig_bank/eco.tcl,
   run eco-1) split the clock leaf that holds the SRAM clock pins, added 9
   hold buffers, thinned the grid's via stacks at the capture channel's mouth
-  and routed the touched nets to no marker. Its whole sign-off run on that
-  (bank-signoff-3) passes routing, LVS, slack (setup +6.3 ps, hold +5.2 ps),
-  power (19.55 mW), DRC and the rest, and fails the grid and IR checks on 25
-  loose M3 pads that the change left behind, and clock slew on 2 pins (76.7 ps
-  at TT against 60). The finish stage now removes the loose pads; see the
-  bank's rows below for the run after that.
+  and routed the touched nets to no marker; the finish stage removes the
+  stacks' loose pads. Its whole sign-off run on that (bank-signoff-4,
+  recorded) passes 27 checks, routing, LVS, DRC, grid, slack (setup +6.3 ps,
+  hold +5.2 ps), power (19.55 mW) and IR drop (0.26%) among them, and leaves
+  clock slew on 2 pins (76.7 ps at TT against 60).
 - The top is routed on the bank's final views, with the power grid's M7
   straps three times denser and a hold change after routing (run top-run2).
   Its whole sign-off run (top-signoff-1, recorded) passes slack in both
@@ -71,7 +70,9 @@ and has had a whole sign-off run in both modes. What stands:
   (97.1 mW), routing, LVS, equivalence, gate simulation and crossings, and
   leaves one clock pin at 60.25 ps of slew at TT, one pin 0.5 fF over its
   capacitance limit, two M6 bend markers in the DRC deck's sampled windows,
-  and the levels check, which waits for the bank.
+  and the levels check, which waits for the bank. That run took the bank's
+  views and GDS from before the bank's finish stage removed 25 loose grid
+  pads; the slow view arcs compared differ by about 0.005 ps, and the next top run takes the new views.
 - Own checks, each seen to fail on a bad input, run on the final netlists of
   top-run2: four-state simulation (no unknown control output after reset),
   read latency (8 cycles at every bank), scan shift (68 chains through the
