@@ -863,3 +863,15 @@ out again. On top-run2 flat timing still reads::
 
 The top's hold repair needs the partitions' early arrival: views written for
 hold from the early path, or a hold margin on the paths out of the partitions.
+
+A second split of the bank's clock leaf (trial)
+-----------------------------------------------
+
+A trial stage on eco-1's database split the leaf again about the centre of
+its load in x (the SRAM clock pins weighted at 25 fF against about 0.5 fF for
+a register): the second buffer took the three east sinks,
+``u_sram_hi.u_macro/clk`` and ``u_metric.eligible[21]_reg`` and ``[23]_reg``,
+and moved beside them; 39 nets were routed again, from 260 markers after the
+first iteration to none after the ninth (12 threads). It came too late to be
+finished, streamed and judged at this landing, so it is not in the flow and
+the bank's figures are those of bank-signoff-4.
