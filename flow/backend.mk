@@ -80,6 +80,11 @@ build/sig_bank/eco.odb: $(call hash,build/sig_bank/route.odb flow/eco_extract.tc
 	$(call run_openroad,sig_bank,flow/eco_extract.tcl,eco_extract,NUM_CORES=8)
 	$(call run_openroad,sig_bank,flow/sig_bank/eco.tcl,eco,NUM_CORES=8)
 
-build/sig_bank/final.odb: $(call hash,flow/lib/names.tcl build/sig_bank/eco.odb flow/lib/eco.tcl flow/lib/eco_neighbours.tcl)
+# and a second change on that (flow/sig_bank/eco2.tcl)
+build/sig_bank/eco2.odb: $(call hash,build/sig_bank/eco.odb flow/sig_bank/eco2.tcl flow/lib/eco.tcl \
+  flow/lib/eco_neighbours.tcl flow/sig_bank/setup.tcl flow/sig_bank/sig_bank.sdc $(BACKEND_LIB))
+	$(call run_openroad,sig_bank,flow/sig_bank/eco2.tcl,eco2,NUM_CORES=12)
+
+build/sig_bank/final.odb: $(call hash,flow/lib/names.tcl build/sig_bank/eco2.odb flow/lib/eco.tcl flow/lib/eco_neighbours.tcl)
 
 backend-all views-all: $(foreach level,$(PARTITIONS),views-$(level))

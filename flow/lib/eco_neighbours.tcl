@@ -130,3 +130,77 @@ proc remove_loose_grid_pads {} {
   puts "loose grid pads removed: $removed"
   return $removed
 }
+
+# The centre of a cell pin's shapes, in dbu.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A clock leaf split earlier (split_slow_clock_leaves) is split again about
+# the load's centre in x, a macro clock pin counting as 50 register clock pins
+# (25 fF against about 0.5 fF): the sinks beyond that centre, seen from the
+# first buffer, go to the second buffer, which moves to their centre. The
+# first split took the farthest half by distance, which lay on both sides.
+# Returns the nets whose pins changed; the second buffer leaves the list of
+# standing cells, so that it is legalised again.
+proc resplit_clock_leaves_by_side {before_name} {
+  upvar $before_name before
+  set block [ord::get_db_block]
+  set changed {}
+  foreach copy [$block getInsts] {
+    if {![string match *_split [$copy getName]]} {
+      continue
+    }
+    set first [$block findInst [string range [$copy getName] 0 end-6]]
+    if {$first eq "NULL"} {
+      continue
+    }
+    set net [[$first findITerm Y] getNet]
+    set copy_net [[$copy findITerm Y] getNet]
+    set sinks [lmap iterm [concat [$net getITerms] [$copy_net getITerms]] {
+      if {[$iterm isOutputSignal]} { continue }
+      set iterm
+    }]
+    lassign [$first getLocation] fx fy
+    set sum 0.0
+    set weights 0.0
+    foreach iterm $sinks {
+      lassign [pin_centre $iterm] x y
+      set weight [expr {[[[$iterm getInst] getMaster] isBlock] ? 50.0 : 1.0}]
+      set sum [expr {$sum + $weight * $x}]
+      set weights [expr {$weights + $weight}]
+    }
+    set centre [expr {$sum / $weights}]
+    set east [expr {$centre > $fx}]
+    set fx $centre
+    set moved {}
+    foreach iterm $sinks {
+      lassign [pin_centre $iterm] x y
+      set target [expr {($x > $fx) == $east ? $copy_net : $net}]
+      if {$target eq $copy_net} {
+        lappend moved $iterm
+      }
+      if {[$iterm getNet] ne $target} {
+        $iterm disconnect
+        $iterm connect $target
+      }
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $moved {
+      lassign [pin_centre $iterm] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $moved]}]
+    set cy [expr {$sy / [llength $moved]}]
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+    dict unset before $copy
+    puts "clock leaf [$net getName]: [llength $moved] of [llength $sinks] sinks on the\
+      [expr {$east ? "east" : "west"}] side moved to [$copy getName] at ([um $cx], [um $cy])"
+    lappend changed $net $copy_net [[$copy findITerm A] getNet]
+  }
+  return $changed
+}

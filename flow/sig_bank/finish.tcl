@@ -3,7 +3,7 @@ source flow/lib/backend.tcl
 source flow/lib/names.tcl
 source flow/lib/eco.tcl
 source flow/lib/eco_neighbours.tcl
-open_backend_stage $level eco 1
+open_backend_stage $level eco2 1
 
 remove_loose_grid_pads
 rename_bracketed_instances
