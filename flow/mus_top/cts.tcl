@@ -49,8 +49,12 @@ while {$lag < 0 && $stages < 60} {
 puts [format "AXI clock: %d delay stages, AXI registers %.1f ps from the core registers" \
         $stages [expr {$lag * 1e12}]]
 
-# The forwarded clock's port buffer joins the AXI leaf net nearest the port,
-# so that axi_clk_out switches with the AXI registers and not ahead of them.
+# The forwarded clock's port buffer joins the input net of the AXI leaf
+# buffer nearest the port, so that axi_clk_out switches with the AXI
+# registers: taken from the leaf net itself, the port's buffer and wire put
+# it 21.4, 29.6 and 43.4 ps after the registers' mean at FF, TT and SS on
+# the final netlists (top-run2, tolerance 30 ps), and one level up gains
+# the leaf buffer's delay.
 lassign [[$block findBTerm axi_clk_out] getFirstPinLocation] found port_x port_y
 set nearest ""
 foreach inst [$block getInsts] {
@@ -61,7 +65,7 @@ foreach inst [$block getInsts] {
   set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
   if {$nearest eq "" || $distance < $nearest} {
     set nearest $distance
-    set leaf [[$inst findITerm Y] getNet]
+    set leaf [[$inst findITerm A] getNet]
   }
 }
 [[$block findInst u_clocks.u_axi_clk_out_buf] findITerm A] connect $leaf

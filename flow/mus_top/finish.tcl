@@ -1,6 +1,67 @@
 source flow/mus_top/setup.tcl
 source flow/lib/backend.tcl
+source flow/lib/eco.tcl
 open_top_stage eco 1
+
+# A grid via whose M6 enclosure ends flush with one side of the M6 strap
+# that holds it, and not with the opposite side, leaves a vertex inside the
+# strap's edge, which the deck reads as a bend (M6.AUX.3: 2 markers in top-signoff-1, where an M5 strap begins
+# inside an M6 strap). Such a via goes; the M5 strap keeps its vias at the
+# other M6 straps that it crosses.
+proc remove_flush_grid_vias {layer} {
+  set removed 0
+  foreach name {VDD VSS} {
+    set straps {}
+    set vias {}
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          if {[[$sbox getTechLayer] getName] eq $layer} {
+            lappend straps [sbox_rect $sbox]
+          }
+          continue
+        }
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        lassign [$sbox getViaXY] vx vy
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+            lappend vias [list $sbox [list [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+                                       [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]]
+          }
+        }
+      }
+    }
+    foreach entry $vias {
+      lassign $entry sbox rect
+      lassign $rect ax0 ay0 ax1 ay1
+      foreach strap $straps {
+        lassign $strap bx0 by0 bx1 by1
+        if {$ax0 < $bx0 || $ax1 > $bx1 || $ay0 < $by0 || $ay1 > $by1} {
+          continue
+        }
+        # flush with one side, where a via that spans the strap's whole
+        # width or reaches its corners leaves no vertex
+        set full_x [expr {$ax0 == $bx0 && $ax1 == $bx1}]
+        set full_y [expr {$ay0 == $by0 && $ay1 == $by1}]
+        set one_x [expr {($ax0 == $bx0) != ($ax1 == $bx1)}]
+        set one_y [expr {($ay0 == $by0) != ($ay1 == $by1)}]
+        if {($one_y && !$full_x) || ($one_x && !$full_y)} {
+          puts "$name [via_name $sbox] at ([um [lindex [$sbox getViaXY] 0]], [um [lindex [$sbox getViaXY] 1]])\
+            flush with a $layer strap's side, removed"
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
+        }
+      }
+    }
+  }
+  puts "flush grid vias removed: $removed"
+  return $removed
+}
+remove_flush_grid_vias M6
 
 fill_rows
 save_final $level

@@ -39,6 +39,19 @@ set_load 10 [all_outputs]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
+# A partition's timing view has one clock-to-output table, which follows the
+# late path: at the fast corner the views' arcs stand 6 to 29% above the
+# early arrival of the partition's own analysis (0.78 of the view at worst,
+# bank rd_sig[130]), and flat timing found hold up to 25.8 ps short on paths
+# out of the banks that the views passed at +6.5 ps (top-run2). The views'
+# delays are therefore derated to 0.75 for early paths; their setup and hold
+# checks at the partitions' inputs keep the global derate. Flat timing reads
+# the netlists, where these cells do not exist.
+set partition_views [get_lib_cells -quiet {sig_bank_*/sig_bank correlator_*/correlator}]
+if {[llength $partition_views]} {
+  set_timing_derate -early -cell_delay 0.75 $partition_views
+}
+
 set outside [at_mean_arrival clk]
 
 # csi write
