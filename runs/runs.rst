@@ -864,14 +864,52 @@ out again. On top-run2 flat timing still reads::
 The top's hold repair needs the partitions' early arrival: views written for
 hold from the early path, or a hold margin on the paths out of the partitions.
 
-A second split of the bank's clock leaf (trial)
------------------------------------------------
+A second split of the bank's clock leaf (eco2, bank-signoff-6)
+--------------------------------------------------------------
 
-A trial stage on eco-1's database split the leaf again about the centre of
-its load in x (the SRAM clock pins weighted at 25 fF against about 0.5 fF for
-a register): the second buffer took the three east sinks,
+bank-signoff-4 left two register clock pins over the slew limit at TT::
+
+  fail slew/func/TT: 76.7 ps (at most 60), u_metric.eligible[21]_reg/CLK; 2 of 2616 pins over
+
+The first split (eco-1) had put the second buffer at the centre of the
+farthest half of the leaf's sinks, which lay on both sides of the first
+buffer, so the east sinks still hung on a long wire. The stage eco2
+(flow/sig_bank/eco2.tcl) splits the leaf again about the centre of its load
+in x, with each SRAM clock pin weighted as 50 register clock pins (about
+25 fF against 0.5 fF). The second buffer took the three east sinks,
 ``u_sram_hi.u_macro/clk`` and ``u_metric.eligible[21]_reg`` and ``[23]_reg``,
-and moved beside them; 39 nets were routed again, from 260 markers after the
-first iteration to none after the ninth (12 threads). It came too late to be
-finished, streamed and judged at this landing, so it is not in the flow and
-the bank's figures are those of bank-signoff-4.
+and moved beside them. 39 nets were routed again, from 260 markers after the
+first iteration to none after the ninth (12 threads, 19 minutes).
+
+The first whole run on it (bank-signoff-5) passed every clock item and
+failed only on the stale pending row::
+
+  fail pending/*: nothing fails under the pending row sig_bank:clocks: remove the row
+
+With the row removed, bank-signoff-6 (recorded in runs/signoff.csv) ends in
+``SIGNOFF PASS sig_bank: 28 passed``.
+
+.. list-table:: Bank before and after eco2
+   :header-rows: 1
+
+   * - figure
+     - bank-signoff-4
+     - bank-signoff-6
+   * - worst register clock slew at TT
+     - 76.7 ps, 2 pins over 60
+     - 55.74 ps, none over
+   * - setup, hold slack
+     - +6.3 ps, +5.2 ps
+     - +6.2 ps, +5.7 ps
+   * - power
+     - 19.55 mW
+     - 19.55 mW
+   * - static IR drop, VDD and VSS
+     - 0.26%, 0.25%
+     - 0.26%, 0.25%
+   * - verdict
+     - SIGNOFF FAIL (clocks)
+     - SIGNOFF PASS
+
+The mutants check passes its bars with two survivors in control logic, both
+``u_metric.slot_setup_q`` stuck at 1 (rtl/bank_metric.sv lines 196 and 243).

@@ -32,10 +32,10 @@ sig_bank,core_area_um2,8942.79
 sig_bank,die_area_um2,9359.34
 sig_bank,excepted_endpoints,0
 sig_bank,exceptions,1
-sig_bank,hold_slack_ns,0.005179
+sig_bank,hold_slack_ns,0.00568
 sig_bank,period_ns,1
-sig_bank,power_mw,19.5528
-sig_bank,setup_slack_ns,0.006294
+sig_bank,power_mw,19.5545
+sig_bank,setup_slack_ns,0.006217
 sig_bank,synth_cells,10550
 sig_bank,timed_endpoints,11852
-sig_bank,wire_length_um,117729
+sig_bank,wire_length_um,117708
