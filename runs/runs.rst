@@ -913,3 +913,106 @@ With the row removed, bank-signoff-6 (recorded in runs/signoff.csv) ends in
 
 The mutants check passes its bars with two survivors in control logic, both
 ``u_metric.slot_setup_q`` stuck at 1 (rtl/bank_metric.sv lines 196 and 243).
+
+The top on derated partition views (top-run3)
+---------------------------------------------
+
+The partitions' timing views carry one clock-to-output table, and it follows
+the late path. For every output of both partitions the fast view was
+compared with the partition's own early arrival at the fast corner (0.72 fF
+load, early derate 0.95): the early arrival is 0.78 to 0.94 of the view,
+lowest at bank ``rd_sig[130]`` (196.4 ps against 253.2 ps). The top's
+constraints now derate the views' delays to 0.75 on early paths; their
+input checks keep the global derate. On top-run2's database that turned the
+view-based hold slack of +6.5 ps into 161 endpoints short by up to 37.8 ps,
+against 25.8 ps in flat timing, so the derate covers the flat misses with a
+little to spare. The hold stages of top-run3 then inserted 1,665 buffers
+during the tree stage and 1,072 at the fast corner on global routes.
+
+Three smaller changes went in with it:
+
+- The forwarded clock's port buffer takes the input net of the AXI leaf
+  buffer nearest the port, one tree level up, which gains the leaf buffer's
+  delay (axi_clk_out stood +43.4 ps from the AXI registers' mean at SS).
+- The change after routing moves each register clock pin over 45 ps of slew
+  at FF to a clock buffer of its own, and buffers each net within 10% of its
+  driver's capacitance limit. On top-run3 it moved ``u_axi.ar_addr_q[1]_reg``
+  (94.7 ps at FF) and buffered ``_09555_/Y`` (21.85 fF of 23.04).
+- The finish stage removes grid vias whose M6 enclosure ends flush with one
+  side of the M6 strap under them. One such VIA56 at (95.244, 132.63) um
+  stood where an M5 strap begins inside an M6 strap, and gave the two
+  M6.AUX.3 markers.
+
+After the hold change (35 hold buffers), the flow's final report read setup
+-13.0 ps at SS on the ingress read pointer's fan-out into the bank parameter
+gates, where sign-off agreed::
+
+  fail setup/func/SS: -0.012983 ns (at least 0), u_ingress.read_ptr_q[1]_reg/QN to u_ingress.g_bank_parameter[3].u_parameter_gate.u_icg/ENA; 5 of 10589 endpoints miss
+
+A setup stage at SS on the extracted parasitics of the hold change
+(flow/mus_top/eco_setup.tcl) resized three cells for +10.9 ps. The
+incremental routes of both changes stopped with markers, 609 after the hold
+change and 293 after the setup change, all in the crowded row west of the
+ingress, and their later iterations cleared none::
+
+  [INFO DRT-0199]   Number of violations = 293.
+
+A last stage (flow/mus_top/markers.tcl) routes the nets within 2 um of the
+markers again from scratch, as the route stage does.
+
+Surviving mutants
+-----------------
+
+Every level meets the mutant bars (sig_bank 30 of 30 and 18 of 20, the
+correlator 29 of 30 and 19 of 20, the top 30 of 30 and 18 of 20), and six
+mutants survive. Each was run through all twelve benches with every port of
+the top, the banks and the correlator recorded in every cycle, and none can
+reach a port under inputs that the specification allows, so no test written
+from the specification catches it. They stay listed as known misses.
+
+.. list-table:: Survivors
+   :header-rows: 1
+
+   * - level, mutant
+     - change
+     - why no port shows it
+   * - correlator 2
+     - ``u_square_q.square[38]`` stuck at 0 (rtl/corr_square.sv line 24)
+     - With 8-bit elements the quadrature sum is at most 16 x 32,640 =
+       522,240, so its square stays below 2^38. The bit is set only between
+       layers, where the sum wraps, and the derate step and exclude outputs
+       are held at 0 while that stage is not valid.
+   * - correlator 110
+     - ``spacing == '0`` inverted in the load of ``rq_user``
+       (rtl/correlator.sv line 134)
+     - The next candidate is loaded one cycle early, in the gap cycle, and
+       ``rq_user`` holds the same value in every cycle with ``rq_valid``
+       high. The value differs only while ``rq_valid`` is low, where the
+       specification leaves it undefined, and the bank reads the address
+       only with a valid request.
+   * - sig_bank 107, 109
+     - ``u_metric.slot_setup_q`` stuck at 1 (rtl/bank_metric.sv lines 196
+       and 243, one fault)
+     - The mutant clears ``eligible`` after every slot that misses. Every
+       derate step is 0 or negative and the derate has a floor, so a
+       candidate that misses once never hits again within the subband
+       anyway. Only a positive ``dr_step``, which neither the specification
+       nor the correlator produces, would show it.
+   * - mus_top 97
+     - ``u_bank0.setup_reading`` stuck at 1 in ``word_enable``
+       (rtl/sig_bank.sv line 197)
+     - The 256x64 macro is read in every cycle without a write. Each reader
+       samples the captured word exactly one edge after its own read, which
+       the mutant captures alike, so only unused reads are added.
+   * - mus_top 112
+     - ``|group`` stuck at 1 in ``u_bank1.u_write_engine.u_norm.square_valid_q``
+       (rtl/bank_norm.sv line 47)
+     - The stage runs every cycle and adds zero outside a norm sequence. A
+       core reset in mid-sequence leaves stale squares that reach ``norm``
+       two edges after the release, but the ingress is reset by the same
+       reset, so the first new write reaches the bank later, after a start
+       has cleared ``norm``.
+
+The benches also record ``scan_out`` in functional runs without checking it
+against 0, which the port table of the interface document states. No
+mutant depends on it, and it is listed as a gap in the testbench.
