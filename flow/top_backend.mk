@@ -39,12 +39,7 @@ build/mus_top/eco_setup.odb: $(call hash,build/mus_top/eco.odb flow/mus_top/eco_
 	$(call run_openroad,mus_top,flow/mus_top/eco_setup_extract.tcl,eco_setup_extract,NUM_CORES=$(TOP_THREADS))
 	$(call run_top,eco_setup,eco_setup)
 
-# the nets near the changes' last markers, routed again
-build/mus_top/markers.odb: $(call hash,build/mus_top/eco_setup.odb flow/mus_top/markers.tcl flow/lib/route.tcl \
-  flow/lib/eco.tcl flow/lib/eco_neighbours.tcl $(TOP_LIB))
-	$(call run_top,markers,markers)
-
-build/mus_top/final.odb: $(call hash,build/mus_top/markers.odb flow/mus_top/finish.tcl $(TOP_LIB))
+build/mus_top/final.odb: $(call hash,build/mus_top/eco_setup.odb flow/mus_top/finish.tcl $(TOP_LIB))
 	$(call run_top,finish,finish)
 
 build/mus_top/final.def build/mus_top/final.v build/mus_top/final.sdc: build/mus_top/final.odb ;
