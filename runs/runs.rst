@@ -392,6 +392,46 @@ cells and macros over the core.
      - 0 markers; DRC, LVS, grid pass
      - 1,985 (cells), core 8,943
      - a383ee2
+   * - eco2
+     - sig_bank
+     - second clock-leaf split by side on eco-1, reroute, GDS
+     - +6.2 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     -
+     - 0 markers after 9 iterations (19 min at 12 threads)
+     - 1,985 (cells), core 8,943
+     - 0ba6c37
+   * - bank-signoff-6
+     - sig_bank
+     - whole sign-off run on eco2, recorded, SIGNOFF PASS
+     - +6.2
+     - 0
+     - +5.7
+     -
+     - 0 markers; DRC, LVS, grid, clock slew pass
+     - 1,985 (cells), core 8,943
+     - 0ba6c37
+   * - top-run3
+     - mus_top
+     - derated partition views, hold and setup changes on the routed top, GDS
+     - +10.9 (flow, after the setup change)
+     - 0
+     -
+     - 0
+     - 293 router markers after the changes
+     - 2,947 (19,794 cells)
+     - 0946788
+   * - top-signoff-2
+     - mus_top
+     - whole sign-off run on top-run3, recorded, SIGNOFF PASS
+     - +9.8
+     - 0
+     - +7.1
+     - 0
+     - 0 judged markers in 125 sampled windows; 0 shorts, 0 opens
+     - 2,847 (cells), die 60,491
+     - 0946788
 
 Records
 =======
@@ -957,8 +997,59 @@ ingress, and their later iterations cleared none::
 
   [INFO DRT-0199]   Number of violations = 293.
 
-A last stage (flow/mus_top/markers.tcl) routes the nets within 2 um of the
-markers again from scratch, as the route stage does.
+A trial stage then routed the nets within 2 um of the markers again from
+scratch, as the route stage does, in rounds of 4 iterations. Its first round
+took 5,711 nets from 14,957 markers after the first iteration to 4,533 after
+the fourth, more than it started from, and it was stopped and taken out of
+the flow. The top finishes from the setup stage.
+
+The whole sign-off run on that (top-signoff-2, recorded in runs/signoff.csv)
+ends in ``SIGNOFF PASS mus_top: 29 passed``. Sign-off's routing check reports
+``0 shorts`` and ``0 of 17899 signal nets open``, and the DRC deck's sampled
+windows (125 of 624) cover the row with the router's markers and show there
+only rules that stock blocks break too. The 293 markers stay listed in
+signoff/pending.
+
+.. list-table:: Top before and after the derated views
+   :header-rows: 1
+
+   * - figure
+     - top-run2, top-signoff-1
+     - top-run3, top-signoff-2
+   * - setup, hold slack (views)
+     - +6.1 ps, +6.5 ps
+     - +9.8 ps, +7.1 ps
+   * - flat hold, FF and SS
+     - -25.8 ps, -0.3 ps
+     - +4.5 ps, +18.6 ps
+   * - flat setup, SS functional
+     - +5.5 ps
+     - -28.7 ps (scan_in[52] into bank 3)
+   * - axi_clk_out against the AXI registers, SS, TT, FF
+     - +43.4, +29.6, +21.4 ps
+     - +34.0, +21.1, +13.2 ps
+   * - worst register clock slew at TT
+     - 60.249 ps
+     - within 60 ps
+   * - cells, power
+     - 19,700, 97.1 mW
+     - 19,794, 97.2 mW
+   * - IR drop, VDD and VSS
+     - 1.84%, 1.71%
+     - 1.84%, 1.71%
+   * - router markers after the changes
+     - 0
+     - 293
+   * - verdict
+     - SIGNOFF FAIL (clocks, electrical, drc, levels)
+     - SIGNOFF PASS
+
+The flat setup miss is new. Both paths, from ``scan_in[52]`` and
+``scan_in[46]`` to bank 3's first chain flops, pass a hold buffer inside the
+bank (368 ps of it at SS with the wire from the top), and the bank's slow
+view reads them about 38 ps better than flat timing (+10.3 ps and +28.2 ps
+at the top, -28.7 ps and -10.3 ps flat). They are scan shift paths timed at
+the functional period, and in shift mode they pass by more than 900 ps.
 
 Surviving mutants
 -----------------
