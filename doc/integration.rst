@@ -149,7 +149,11 @@ handed over too, for flat timing and for the layout checks of the SoC.
      - every mode and corner
 
 The Liberty model of the top is written without the driving cell of the
-clock port, one corner to a session. Paths to the files are to be filled from
+clock port, one corner to a session. A model has one clock-to-output table,
+which follows the late path: for the partitions, the early arrival at the
+fast corner is 0.78 to 0.94 of the model's value. The top's constraints
+therefore derate the partitions' models to 0.75 on early paths, and an SoC
+that times the top by its model should derate it the same way for hold. Paths to the files are to be filled from
 the flow.
 
 Pin order
