@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.03]
+
+[[goal]]
+figure = "die_area_um2"
+max = 6017.7

@@ -66,3 +66,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_cycles"
 max = 20000
+
+[[goal]]
+figure = "die_area_um2"
+max = 60491.4

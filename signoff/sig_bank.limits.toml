@@ -28,3 +28,7 @@ uncertainty_ns = [0.01, 0.03]
 [[goal]]
 figure = "macro_area_um2"
 min = 3511.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 9359.4
