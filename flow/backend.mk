@@ -52,6 +52,9 @@ build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical.lib build/$(1)/$(1)_fast.lib: b
   $(call hash,build/$(1)/final.odb flow/$(1)/views.tcl flow/$(1)/$(1).sdc $(BACKEND_LIB) flow/lib/views.tcl)
 	$(call run_backend,$(1),views,views_$$*,VIEW=$$*)
 
+build/$(1)/$(1)_slow_early.lib: build/$(1)/$(1)_slow.lib ;
+build/$(1)/$(1)_typical_early.lib: build/$(1)/$(1)_typical.lib ;
+build/$(1)/$(1)_fast_early.lib: build/$(1)/$(1)_fast.lib ;
 build/$(1)/final_slow.spef: build/$(1)/$(1)_slow.lib ;
 build/$(1)/final_typical.spef: build/$(1)/$(1)_typical.lib ;
 build/$(1)/final_fast.spef: build/$(1)/$(1)_fast.lib ;

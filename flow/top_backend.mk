@@ -2,8 +2,8 @@
 # the partitions' views. Its runs keep 12 threads, so that they repeat exactly.
 TOP_THREADS := 12
 TOP_LIB := $(FLOW_LIB) flow/lib/backend.tcl flow/lib/names.tcl flow/mus_top/setup.tcl flow/mus_top/mus_top.sdc
-TOP_VIEWS := $(foreach level,$(PARTITIONS),build/$(level)/$(level)_slow.lib build/$(level)/$(level)_typical.lib \
-  build/$(level)/$(level)_fast.lib)
+TOP_VIEWS := $(foreach level,$(PARTITIONS),$(foreach corner,slow typical fast,build/$(level)/$(level)_$(corner).lib \
+  build/$(level)/$(level)_$(corner)_early.lib))
 TOP_GDS := $(foreach level,$(PARTITIONS),build/$(level)/final.gds)
 
 # openroad run of a top stage: stage, log name, more environment
@@ -67,6 +67,9 @@ build/mus_top/mus_top_slow.lib build/mus_top/mus_top_typical.lib build/mus_top/m
   $(call hash,build/mus_top/final.odb flow/mus_top/views.tcl flow/lib/views.tcl $(TOP_LIB) $(TOP_VIEWS))
 	$(call run_top,views,views_$*,VIEW=$*)
 
+build/mus_top/mus_top_slow_early.lib: build/mus_top/mus_top_slow.lib ;
+build/mus_top/mus_top_typical_early.lib: build/mus_top/mus_top_typical.lib ;
+build/mus_top/mus_top_fast_early.lib: build/mus_top/mus_top_fast.lib ;
 build/mus_top/final_slow.spef: build/mus_top/mus_top_slow.lib ;
 build/mus_top/final_typical.spef: build/mus_top/mus_top_typical.lib ;
 build/mus_top/final_fast.spef: build/mus_top/mus_top_fast.lib ;

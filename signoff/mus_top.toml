@@ -15,18 +15,19 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
-# hardened partitions, from their own routed runs
+# hardened partitions, from their own routed runs; the fast corner, where
+# hold binds, takes the early view
 [[macro]]
 name = "sig_bank"
 lef = "build/sig_bank/sig_bank.lef"
 gds = "build/sig_bank/final.gds"
-lib = { slow = "build/sig_bank/sig_bank_slow.lib", typical = "build/sig_bank/sig_bank_typical.lib", fast = "build/sig_bank/sig_bank_fast.lib" }
+lib = { slow = "build/sig_bank/sig_bank_slow.lib", typical = "build/sig_bank/sig_bank_typical.lib", fast = "build/sig_bank/sig_bank_fast_early.lib" }
 
 [[macro]]
 name = "correlator"
 lef = "build/correlator/correlator.lef"
 gds = "build/correlator/final.gds"
-lib = { slow = "build/correlator/correlator_slow.lib", typical = "build/correlator/correlator_typical.lib", fast = "build/correlator/correlator_fast.lib" }
+lib = { slow = "build/correlator/correlator_slow.lib", typical = "build/correlator/correlator_typical.lib", fast = "build/correlator/correlator_fast_early.lib" }
 
 [[mode]]
 name = "func"

@@ -11,9 +11,7 @@ source flow/lib/eco_neighbours.tcl
 # latency up to its divider at the fast corner too.
 set corner fast
 open_backend_stage $level route 0 [list $corner]
-foreach partition [partitions_of $level] {
-  read_liberty -corner $corner build/$partition/${partition}_$corner.lib
-}
+read_partition_views $corner
 set clock_tree_built 1
 set_level_layers $top_layer
 free_hold_buffers

@@ -10,9 +10,7 @@ source flow/lib/eco_neighbours.tcl
 # not removed, so that the hold buffers stay.
 set corner slow
 open_backend_stage $level eco 0 [list $corner]
-foreach partition [partitions_of $level] {
-  read_liberty -corner $corner build/$partition/${partition}_$corner.lib
-}
+read_partition_views $corner
 set clock_tree_built 1
 set_level_layers $top_layer
 read_spef -corner $corner build/$level/eco.spef

@@ -9,9 +9,7 @@ source flow/lib/backend.tcl
 set corner $::env(CORNER)
 set input [dict get {fast grt slow hold_fast} $corner]
 open_backend_stage $level $input 1 [list $corner]
-foreach partition [partitions_of $level] {
-  read_liberty -corner $corner build/$partition/${partition}_$corner.lib
-}
+read_partition_views $corner
 set_level_layers $top_layer
 free_hold_buffers
 

@@ -30,12 +30,18 @@ set clock_buffer BUFx12f_ASAP7_75t_SL
 proc open_top_stage {stage clock_tree_built} {
   open_backend_stage $::level $stage 0
   foreach corner {slow fast} {
-    foreach partition [partitions_of $::level] {
-      read_liberty -corner $corner build/$partition/${partition}_$corner.lib
-    }
+    read_partition_views $corner
   }
   set ::clock_tree_built $clock_tree_built
   read_sdc flow/$::level/$::level.sdc
+}
+
+# Each partition's late view times late paths and its early view early ones.
+proc read_partition_views {corner} {
+  foreach partition [partitions_of $::level] {
+    read_liberty -corner $corner -max build/$partition/${partition}_$corner.lib
+    read_liberty -corner $corner -min build/$partition/${partition}_${corner}_early.lib
+  }
 }
 
 # Clock latency at the top's registers for each clock and corner, their

@@ -9,14 +9,18 @@ if {$corner eq "abstract"} {
 } else {
   read_view_libraries $corner
   read_db build/$level/final.odb
-  foreach partition [partitions_of $level] {
-    read_liberty -corner $corner build/$partition/${partition}_$corner.lib
-  }
+  read_partition_views $corner
   set_dont_use $dont_use
   set clock_tree_built 1
   read_sdc flow/$level/$level.sdc
   extract_routed
   write_spef build/$level/final_$corner.spef
   report_top_latency build/$level/reports/final_$corner.latency
-  write_timing_model -library_name ${level}_$corner -cell_name $level build/$level/${level}_$corner.lib
+  file mkdir build/$level/views
+  set nominal build/$level/views/${level}_${corner}_nominal.lib
+  write_timing_model -library_name ${level}_$corner -cell_name $level $nominal
+
+  # The AXI ports are timed against axi_clk_out, the resets by their bound,
+  # and scan_in only in shift mode: they keep the nominal arcs.
+  write_derated_views $level $corner $nominal {s_axi_* axi_clk_out scan_in* rst_n axi_rst_n}
 }
