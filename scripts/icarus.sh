@@ -42,14 +42,15 @@ copy_netlists() {
   done
 }
 
-# run_bench WORK BENCH TAG: compile BENCH with the models and sources, run it,
-# and set result to the last line that starts with TAG PASS or TAG FAIL, less
-# the tag
+# run_bench WORK BENCH TAG: compile BENCH with the models, sources and
+# defines, run it, and set result to the last line that starts with TAG PASS
+# or TAG FAIL, less the tag
+defines=()
 run_bench() {
   local work=$1 bench=$2 tag=$3 status
   require "$bench"
   if ! iverilog -g2012 -I tests -I "$work" -o "$work/sim.vvp" -s "$(basename "$bench" .sv)" \
-       "${models[@]}" "$bench" "${sources[@]}" > "$work/iverilog.log" 2>&1; then
+       "${defines[@]}" "${models[@]}" "$bench" "${sources[@]}" > "$work/iverilog.log" 2>&1; then
     grep -v 'sorry:' "$work/iverilog.log" | head -5
     verdict "FAIL: Icarus did not compile the design (see $work/iverilog.log)"
   fi

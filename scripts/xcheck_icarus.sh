@@ -26,6 +26,7 @@ if [ $mode = rtl ]; then
   sources=(rtl/*.sv)
 else
   copy_netlists "$work" "$@"
+  defines=(-DNETLIST)
 fi
 
 simulate "$work" tests/xcheck_tb.sv XCHECK

@@ -89,6 +89,8 @@ package mus_bench_pkg;
     bit         rready;
     bit         axi_clk;
     bit         axi_edge;
+    bit         scan_en;
+    bit         test_mode;
     bit [67:0]  scan_out;
   } port_sample_t;
 

@@ -323,6 +323,8 @@ module mus_tb;
     sample.rready = s_axi_rready;
     sample.axi_clk = axi_clk_out;
     sample.axi_edge = 1'b0;
+    sample.scan_en = scan_en;
+    sample.test_mode = test_mode;
     sample.scan_out = scan_out;
   endfunction
 
@@ -341,6 +343,7 @@ module mus_tb;
     r_fire = sample.axi_edge && sample.rvalid && sample.rready;
 
     check_reset_ports();
+    check_test_ports();
     check_protocol();
     check_first_access();
     if (trace_on && (sample.axi_edge || !sample.rst_n || !sample.axi_rst_n) && cycle < trace_until)
@@ -403,6 +406,13 @@ module mus_tb;
           axi_releasing = 1'b0;
       end
     end
+  endfunction
+
+  // test ports in functional use
+  function automatic void check_test_ports();
+    if (sample.scan_en || sample.test_mode)
+      fail($sformatf("stimulus: scan_en %b test_mode %b, both must be low in functional use",
+                     sample.scan_en, sample.test_mode));
   endfunction
 
   function automatic void check_first_access();

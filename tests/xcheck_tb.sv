@@ -5,6 +5,11 @@ module xcheck_tb;
   localparam int  SETTLE_EDGES = 4;
   localparam int  IDLE_CYCLES  = 300;
   localparam int  OUTPUTS      = 11;
+`ifdef NETLIST
+  localparam string SCAN_RULE  = "not judged";
+`else
+  localparam string SCAN_RULE  = "0";
+`endif
 
   `include "mus_harness.svh"
 
@@ -23,6 +28,11 @@ module xcheck_tb;
   int  samples;
   int  misses [OUTPUTS];
 
+  // scan_out after reset
+  bit  released;
+  int  scan_samples;
+  int  scan_misses;
+
   // two samples a cycle, a quarter period after each clock edge
   always @(clk) begin
     #(PERIOD / 4);
@@ -35,6 +45,20 @@ module xcheck_tb;
           misses[i]++;
         end
       end
+    end
+
+    // The RTL ties scan_out low. In a netlist whose chains are stitched, each
+    // bit follows the last flop of its chain, which may hold data that no
+    // reset clears, so it is not judged there.
+    if (released) begin
+      scan_samples++;
+`ifndef NETLIST
+      if (scan_out !== '0) begin
+        if (scan_misses == 0)
+          $display("XCHECK nonzero scan_out %h at %0.3f ns (cycle %0d)", scan_out, $realtime, cycle);
+        scan_misses++;
+      end
+`endif
     end
   end
 
@@ -52,6 +76,7 @@ module xcheck_tb;
     #(PERIOD / 4);
     rst_n     = 1'b1;
     axi_rst_n = 1'b1;
+    released  = 1'b1;
 
     repeat (IDLE_CYCLES) @(posedge clk);
     #(PERIOD / 10);
@@ -71,12 +96,14 @@ module xcheck_tb;
 
     for (int i = 0; i < OUTPUTS; i++)
       unknown_total += misses[i];
-    if (unknown_total == 0 && failures == 0)
-      $display("XCHECK PASS: 0 unknown samples of %0d control outputs in %0d samples over %0d cycles",
-               OUTPUTS, samples, cycle);
+    if (scan_samples == 0)
+      fail("scan_out was never sampled after reset");
+    if (unknown_total == 0 && scan_misses == 0 && failures == 0)
+      $display("XCHECK PASS: 0 unknown samples of %0d control outputs in %0d samples over %0d cycles, scan_out %s in %0d samples after reset",
+               OUTPUTS, samples, cycle, SCAN_RULE, scan_samples);
     else
-      $display("XCHECK FAIL: %0d unknown samples of %0d control outputs in %0d samples over %0d cycles, %0d errors",
-               unknown_total, OUTPUTS, samples, cycle, failures);
+      $display("XCHECK FAIL: %0d unknown samples of %0d control outputs in %0d samples over %0d cycles, scan_out not %s in %0d of %0d samples after reset, %0d errors",
+               unknown_total, OUTPUTS, samples, cycle, SCAN_RULE, scan_misses, scan_samples, failures);
     $finish;
   end
 
