@@ -51,10 +51,8 @@ set corner $::env(CORNER)
 set name "clock $corner"
 read_flat_design $name $corner func
 
-# The specification gives no tolerance between the forwarded clock and the
-# AXI registers, so the setup uncertainty stands in for one. The sign-off
-# holds clock pins outside macros to 60 ps of slew at the typical corner.
-set forward_tolerance 30.0
+# The sign-off holds clock pins outside macros to 60 ps of slew at the
+# typical corner.
 set signoff_slew 60.0
 set problems {}
 
@@ -230,16 +228,50 @@ dict for {clock groups} $sinks {
 puts $out "arrival: mean of the early and late arrival of the active edge, from 0 at the clk port"
 puts $out "skew: latest less earliest arrival over every sink of the group, whether or not they exchange data"
 
+# The AXI4-Lite ports are timed against axi_clk_out at the pin, with the
+# budgets of the constraints. A later axi_clk_out takes time from the input
+# paths' setup and the output paths' hold and gives it to the others, so the
+# difference may move by the slack of each until one reaches zero.
+proc forwarded_window {difference} {
+  set inputs [get_ports -filter "direction == input" s_axi_*]
+  set outputs [get_ports -filter "direction == output" s_axi_*]
+  set slacks {}
+  foreach {side key ports} [list max input_setup $inputs min input_hold $inputs] {
+    set path [lindex [find_timing_paths -from $ports -path_delay $side -sort_by_slack] 0]
+    if {$path eq ""} {
+      return {"" ""}
+    }
+    dict set slacks $key [get_property $path slack]
+  }
+  foreach {side key ports} [list max output_setup $outputs min output_hold $outputs] {
+    set path [lindex [find_timing_paths -to $ports -path_delay $side -sort_by_slack] 0]
+    if {$path eq ""} {
+      return {"" ""}
+    }
+    dict set slacks $key [get_property $path slack]
+  }
+  dict with slacks {
+    return [list [expr {$difference - min($input_hold, $output_setup)}] \
+              [expr {$difference + min($input_setup, $output_hold)}]]
+  }
+}
+
 # forwarded clock against the AXI registers
 set difference ""
 if {[dict exists $sinks axi_clk_out port] && [dict exists $sinks axi_clk top]} {
   set arrival [lindex [dict get $sinks axi_clk_out port] 0 0]
   set mean [lindex [summary [dict get $sinks axi_clk top]] 2]
   set difference [expr {$arrival - $mean}]
-  puts $out [format "forwarded clock: axi_clk_out at %.1f ps, AXI registers' mean %.1f ps, difference %+.1f ps, tolerance %.0f ps" \
-               $arrival $mean $difference $forward_tolerance]
-  if {abs($difference) > $forward_tolerance} {
-    lappend problems [format "axi_clk_out %+.1f ps from the AXI registers' mean" $difference]
+  lassign [forwarded_window $difference] lower upper
+  if {$lower eq ""} {
+    lappend problems "no AXI port path to bound the forwarded clock"
+  } else {
+    puts $out [format "forwarded clock: axi_clk_out at %.1f ps, AXI registers' mean %.1f ps, difference %+.1f ps, window %+.1f to %+.1f ps" \
+                 $arrival $mean $difference $lower $upper]
+    if {$difference < $lower || $difference > $upper} {
+      lappend problems [format "axi_clk_out %+.1f ps from the AXI registers' mean, outside %+.1f to %+.1f ps" \
+                          $difference $lower $upper]
+    }
   }
 } else {
   lappend problems "no forwarded clock or no AXI register to compare"
