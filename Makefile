@@ -102,3 +102,4 @@ clean:
 include checks.mk
 include flow/backend.mk
 include flow/top_backend.mk
+include flow/handoff.mk

@@ -1,0 +1,29 @@
+# Hand-off views of every level from the signed-off databases, collected
+# under build/handoff. Nothing here rebuilds a database: each view comes from
+# the rules of flow/backend.mk and flow/top_backend.mk, and a missing or
+# empty one stops the target.
+HANDOFF := build/handoff
+CORNERS := slow typical fast
+MODES := func shift
+
+handoff_views = $(1).lef final.gds final.v $(foreach corner,$(CORNERS),$(1)_$(corner).lib \
+  $(1)_$(corner)_early.lib final_$(corner).spef)
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),views-$(level) build/$(level)/final.gds)
+	set -e; for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  for view in $$(echo "$(call handoff_views,LEVEL)" | sed "s/LEVEL/$$level/g"); do \
+	    test -s build/$$level/$$view || { echo "handoff: build/$$level/$$view is missing or empty"; exit 1; }; \
+	    cp build/$$level/$$view $(HANDOFF)/$$level/$$view; \
+	  done; \
+	  for mode in $(MODES); do \
+	    LEVEL=$$level MODE=$$mode CORNER=slow OUT=$(HANDOFF)/$$level/$${level}_$$mode.sdc NUM_CORES=4 \
+	      openroad -exit -no_init -no_splash scripts/write_mode_sdc.tcl > $(HANDOFF)/$$level/sdc_$$mode.log 2>&1 || \
+	      { tail -20 $(HANDOFF)/$$level/sdc_$$mode.log; exit 1; }; \
+	    test -s $(HANDOFF)/$$level/$${level}_$$mode.sdc || { echo "handoff: no $$mode SDC for $$level"; exit 1; }; \
+	  done; \
+	done
+	openroad -exit -no_init -no_splash scripts/pin_order.tcl
+	test -s $(HANDOFF)/pin_order/summary.rst
+	ls -l $(HANDOFF)/*
