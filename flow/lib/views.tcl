@@ -8,8 +8,8 @@ proc read_view_libraries {corner} {
   }
 }
 
-# Slew at a partition's data inputs for the setup checks of its late view.
-# The view declares it as the inputs' max_transition, so the top repairs to it.
+# Slew at a partition's data inputs for the views' setup checks, about the
+# slew of the top's repeated row wires at SS. Flat timing judges the rest.
 set view_input_slew 100
 # the constraints' load on outputs, in fF
 set view_output_load 10
@@ -190,8 +190,6 @@ proc rewrite_view {nominal out library side checks arrivals kept} {
           dict incr counts "arcs kept nominal"
         }
       }
-    } elseif {[regexp {^(\s*)direction : input;} $line -> indent] && [dict exists $checks $pin]} {
-      append line "\n${indent}max_transition : $::view_input_slew;"
     }
     lappend text $line
   }
