@@ -113,3 +113,17 @@ proc read_flat_design {name corner mode} {
   set_timing_derate -early -cell_delay 0.90 $srams
   set_timing_derate -late -cell_delay 1.10 $srams
 }
+
+# partition_of PIN: the partition copy that holds a pin, that is the top's
+# hierarchical instance around it, or top for a port or a cell of the top
+proc partition_of {pin} {
+  if {[$pin is_top_level_port]} {
+    return top
+  }
+  set top [sta::top_instance]
+  set instance [$pin instance]
+  while {[$instance parent] ne $top} {
+    set instance [$instance parent]
+  }
+  return [expr {[$instance is_leaf] ? "top" : [get_full_name $instance]}]
+}

@@ -1,0 +1,211 @@
+set sides {max setup min hold}
+set row_format "%-26s %-5s %9s  %s  %s"
+set partitions [concat {*}[dict values $copies]]
+set regions [concat top $partitions]
+set handoff_problems {}
+
+# worst_path SIDE ARGS: slack, startpoint and endpoint of the worst path that
+# find_timing_paths finds with ARGS, or nothing where there is none
+proc worst_path {side args} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $side {*}$args] {
+    set slack [get_property $path slack]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                   [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
+proc table_row {channel name side worst} {
+  if {[llength $worst]} {
+    lassign $worst slack start end
+    puts $channel [format $::row_format $name $side [format %.1f $slack] $start $end]
+  } else {
+    puts $channel [format $::row_format $name $side "no path" "" ""]
+  }
+}
+
+# partition copies
+set missing {}
+dict for {level instances} $copies {
+  foreach instance $instances {
+    set cell [get_cells -quiet $instance]
+    if {![llength $cell]} {
+      lappend handoff_problems "partitions: $instance is not in the netlist"
+      lappend missing $instance
+    } elseif {[get_property $cell ref_name] ne $level} {
+      lappend handoff_problems "partitions: $instance is a [get_property $cell ref_name], not a $level"
+    }
+  }
+}
+
+set crossings [open $work/${mode}_$corner.crossings w]
+puts $crossings "flat timing by path group and crossing, $mode mode, $corner corner, [parasitics_note $corner]"
+
+# worst path of each path group
+puts $crossings [format $row_format "path group" side slack_ps startpoint endpoint]
+foreach group [sta::path_group_names] {
+  if {$group ne "unconstrained"} {
+    foreach {side label} $sides {
+      table_row $crossings $group $label [worst_path $side -path_group [list $group]]
+    }
+  }
+}
+
+# startpoints and endpoints by the partition copy that holds them
+set starts [dict create top [all_inputs]]
+foreach pin [all_registers -clock_pins] {
+  dict lappend starts [partition_of $pin] $pin
+}
+set ends {}
+foreach pin [sta::endpoints] {
+  dict lappend ends [partition_of $pin] $pin
+}
+foreach region [lsort -unique [concat [dict keys $starts] [dict keys $ends]]] {
+  if {$region ni $regions} {
+    set found [expr {[dict exists $starts $region] ? [llength [dict get $starts $region]] : 0}]
+    lappend handoff_problems "crossings: $region holds $found startpoints and\
+      [expr {[dict exists $ends $region] ? [llength [dict get $ends $region]] : 0}] endpoints\
+      but is no partition copy, so its crossings can't be classified"
+  }
+}
+foreach region $partitions {
+  if {$region ni $missing && (![dict exists $starts $region] || ![dict exists $ends $region])} {
+    lappend handoff_problems "crossings: no startpoint or no endpoint in $region"
+  }
+}
+
+# The design's worst path to an endpoint can hide the worst path of another
+# crossing to the same endpoint, so paths are searched once from the
+# startpoints of each partition copy, keeping the worst path to every
+# endpoint. Each endpoint's worst over these searches must then equal its
+# worst in the whole design, or a startpoint was left out.
+set count [sta::endpoint_count]
+set crossing_worst {}
+foreach {side label} $sides {
+  set reached {}
+  foreach from [dict keys $starts] {
+    foreach path [find_timing_paths -path_delay $side -from [dict get $starts $from] -group_path_count $count] {
+      set endpoint [get_property $path endpoint]
+      set slack [get_property $path slack]
+      set key [list $from [partition_of $endpoint] $side]
+      if {![dict exists $crossing_worst $key] || $slack < [lindex [dict get $crossing_worst $key] 0]} {
+        dict set crossing_worst $key [list $slack [get_full_name [get_property $path startpoint]] [get_full_name $endpoint]]
+      }
+      set endpoint_name [get_full_name $endpoint]
+      if {![dict exists $reached $endpoint_name] || $slack < [dict get $reached $endpoint_name]} {
+        dict set reached $endpoint_name $slack
+      }
+    }
+  }
+  set missed {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count $count] {
+    set endpoint_name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $reached $endpoint_name] || [dict get $reached $endpoint_name] > $slack + 0.05} {
+      lappend missed $endpoint_name
+    }
+  }
+  if {[llength $missed]} {
+    lappend handoff_problems "crossings: the $label searches miss the worst path to [llength $missed]\
+      endpoints, first [lindex $missed 0]"
+  }
+}
+
+# crossings in table order
+set pairs [list {top top}]
+foreach partition $partitions {
+  lappend pairs [list top $partition] [list $partition top]
+}
+foreach from $partitions {
+  foreach to $partitions {
+    lappend pairs [list $from $to]
+  }
+}
+puts $crossings [format $row_format crossing side slack_ps startpoint endpoint]
+foreach pair $pairs {
+  lassign $pair from to
+  set crossing [expr {$from eq $to ? "inside $from" : "$from to $to"}]
+  foreach {side label} $sides {
+    set key [list $from $to $side]
+    if {$from in $missing || $to in $missing} {
+      puts $crossings [format $row_format $crossing $label "no copy" "" ""]
+    } else {
+      table_row $crossings $crossing $label [expr {[dict exists $crossing_worst $key] ? [dict get $crossing_worst $key] : {}}]
+    }
+  }
+}
+close $crossings
+
+# Port groups by the prefixes of their ports. The port patterns are read from
+# each partition's constraints, and each must fall into one group.
+set port_groups {
+  sig_bank {
+    {csi write} wr_ feedback fb_ {read request} rq_ {read data} rd_ {derate in} dr_
+    {metric out} mt_ {control and reset} {ctl_ rst_n} scan {scan_ test_mode}
+  }
+  correlator {
+    {control and reset} {ctl_ rst_n} {read request} rq_ {read data} rd_ {derate out} dr_
+    scan {scan_ test_mode}
+  }
+}
+set budgets [open $work/${mode}_$corner.budgets w]
+puts $budgets "port budgets in every placed context, $mode mode, $corner corner, [parasitics_note $corner]"
+puts $budgets "slack of the worst path through the partition's pins of each port group"
+puts $budgets [format $row_format "copy and port group" side slack_ps startpoint endpoint]
+dict for {level groups} $port_groups {
+  set channel [open flow/$level/$level.sdc]
+  set text [read $channel]
+  close $channel
+  set patterns {}
+  foreach {call ports} [regexp -all -inline {budget_(?:inputs|outputs)\s+\[get_ports\s+\{?([^\]\}]*)} $text] {
+    foreach pattern $ports {
+      set found ""
+      dict for {group prefixes} $groups {
+        foreach prefix $prefixes {
+          if {[string match $prefix* $pattern]} {
+            set found $group
+          }
+        }
+      }
+      if {$found eq ""} {
+        lappend handoff_problems "budgets: $pattern of $level.sdc is in no port group"
+      } else {
+        dict lappend patterns $found $pattern
+      }
+    }
+  }
+  dict for {group prefixes} $groups {
+    if {![dict exists $patterns $group]} {
+      lappend handoff_problems "budgets: $level.sdc budgets no port of $group"
+      dict set patterns $group {}
+    }
+  }
+
+  foreach instance [dict get $copies $level] {
+    if {$instance in $missing} {
+      puts $budgets [format $row_format $instance - "no copy" "" ""]
+      continue
+    }
+    dict for {group prefixes} $groups {
+      set pins {}
+      foreach pattern [dict get $patterns $group] {
+        set matched [get_pins -quiet $instance/$pattern]
+        if {![llength $matched]} {
+          lappend handoff_problems "budgets: no pin $instance/$pattern"
+        }
+        lappend pins {*}$matched
+      }
+      if {![llength $pins]} {
+        puts $budgets [format $row_format "$instance $group" - "no pin" "" ""]
+        continue
+      }
+      foreach {side label} $sides {
+        table_row $budgets "$instance $group" $label [worst_path $side -through $pins]
+      }
+    }
+  }
+}
+close $budgets
