@@ -10,24 +10,26 @@ check-floorplan-sig_bank: build/sig_bank/place.odb
 	set -o pipefail; $(call check_level,sig_bank)
 
 # Every level from a clean checkout to GDS, then the sign-off command and the
-# project's own checks. It takes hours; its failures are the next work.
-.PHONY: signoff own-checks
+# project's own checks. It takes hours; its failures are the next work. The
+# partitions' sign-off runs go side by side with the top's back end.
+SIGNOFF_JOBS_sig_bank := 2
+SIGNOFF_JOBS_correlator := 2
+SIGNOFF_JOBS_mus_top := 10
+.PHONY: signoff own-checks $(addprefix signoff-,$(LEVELS))
 signoff:
 	$(MAKE) NUM_CORES=8 place-all
-	$(MAKE) views-sig_bank views-correlator build/sig_bank/final.gds build/correlator/final.gds
-	$(MAKE) views-mus_top build/mus_top/final.gds
-	signoff run signoff/sig_bank.toml -j 4 --out build/signoff/sig_bank
-	signoff run signoff/correlator.toml -j 4 --out build/signoff/correlator
-	signoff run signoff/mus_top.toml -j 4 --out build/signoff/mus_top
-	$(MAKE) own-checks
+	status=0; \
+	$(MAKE) -k -j 3 signoff-sig_bank signoff-correlator views-mus_top build/mus_top/final.gds || status=1; \
+	$(MAKE) signoff-mus_top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+$(foreach level,$(PARTITIONS),$(eval signoff-$(level): views-$(level) build/$(level)/final.gds))
+signoff-mus_top: views-mus_top build/mus_top/final.gds
+$(addprefix signoff-,$(LEVELS)):
+	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS_$(@:signoff-%=%)) --record --out build/signoff/$(@:signoff-%=%) \
+	  > build/signoff-$(@:signoff-%=%).log 2>&1 || { tail -40 build/signoff-$(@:signoff-%=%).log; exit 1; }
+	tail -3 build/signoff-$(@:signoff-%=%).log
 
 own-checks:
-	scripts/xcheck_icarus.sh rtl
-	scripts/xcheck_icarus.sh netlist build/mus_top/final.v build/sig_bank/final.v build/correlator/final.v
-	scripts/read_latency.sh build/mus_top/final.v build/sig_bank/final.v build/correlator/final.v
-	scripts/scan_shift.sh
-	STAGE=final openroad -exit -no_init -no_splash scripts/check_levels.tcl
-	STAGE=final openroad -exit -no_init -no_splash -threads 2 scripts/ir_top.tcl
-	sta -no_init -exit scripts/flat_timing.tcl
-	sta -no_init -exit scripts/clock_report.tcl
-	python3 scripts/check_log_accuracy.py
+	scripts/own_checks.sh
