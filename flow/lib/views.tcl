@@ -40,7 +40,8 @@ proc write_partition_view {level corner} {
 }
 
 # The late and early views from the nominal one. Ports named in kept stay
-# with their nominal arcs.
+# with their nominal arcs. A partition's view fails on any other arc without
+# a measured path; the top's lists them in its report and goes on.
 proc write_derated_views {level corner nominal {kept {}}} {
   # the top adds its own uncertainty
   foreach clock [all_clocks] {
@@ -53,7 +54,7 @@ proc write_derated_views {level corner nominal {kept {}}} {
     set name ${level}_$corner[expr {$side eq "late" ? "" : "_early"}]
     set counts [rewrite_view $nominal build/$level/$name.lib $name $side $checks $arrivals $kept]
     puts "view $name: [join [lmap {key count} $counts {string cat "$count $key"}] {, }]"
-    if {[dict get $counts "arcs kept nominal"]} {
+    if {[dict get $counts "arcs kept nominal"] && ![llength $kept]} {
       error "view $name: [dict get $counts {arcs kept nominal}] arcs have no measured path"
     }
   }
@@ -176,6 +177,7 @@ proc rewrite_view {nominal out library side checks arrivals kept} {
           dict incr counts "input checks"
         } else {
           dict incr counts "arcs kept nominal"
+          puts "view $library: $pin $type $edge has no measured path, nominal arc kept"
         }
       } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall}} {
         if {[dict exists $arrivals $pin $side $edge]} {
@@ -188,6 +190,7 @@ proc rewrite_view {nominal out library side checks arrivals kept} {
           dict incr counts "output tables"
         } else {
           dict incr counts "arcs kept nominal"
+          puts "view $library: $pin $type $edge has no measured path, nominal arc kept"
         }
       }
     }
