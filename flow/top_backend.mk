@@ -90,3 +90,12 @@ gds-mus_top: build/mus_top/final.gds
 views-mus_top: build/mus_top/mus_top.lef build/mus_top/mus_top_slow.lib build/mus_top/mus_top_typical.lib \
   build/mus_top/mus_top_fast.lib \
   build/mus_top/final.gds build/mus_top/reports/final.png
+
+# the west end of the top's crossbar row, where the ingress registers crowd;
+# HEATMAP names a heat map of the viewer, for example "Routing Congestion"
+build/mus_top/reports/west_row_%.png: $(call hash,build/mus_top/%.odb flow/row_image.tcl $(FLOW_LIB))
+	$(call run_openroad,mus_top,-gui flow/row_image.tcl,image_west_row_$*,QT_QPA_PLATFORM=offscreen STAGE=$*)
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),build/$(level)/reports/final.png) build/mus_top/reports/west_row_final.png \
+  build/mus_top/reports/west_row_grt.png
