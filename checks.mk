@@ -17,9 +17,9 @@ SIGNOFF_JOBS_correlator := 2
 SIGNOFF_JOBS_mus_top := 10
 .PHONY: signoff own-checks $(addprefix signoff-,$(LEVELS))
 signoff:
-	$(MAKE) NUM_CORES=8 place-all
 	status=0; \
-	$(MAKE) -k -j 3 signoff-sig_bank signoff-correlator views-mus_top build/mus_top/final.gds || status=1; \
+	$(MAKE) -k -j 3 NUM_CORES=8 place-all signoff-sig_bank signoff-correlator views-mus_top build/mus_top/final.gds || \
+	  status=1; \
 	$(MAKE) signoff-mus_top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
