@@ -6,8 +6,9 @@ The plan of the engine was reviewed against the requirements before design
 work began, by working concrete cases through it. The table keeps every fault
 that was shown with its failing case. DR-01 to DR-10 are the findings of that
 review, and DR-11 to DR-15 are cases found later that also held for the plan.
-Each fix stands in "flycatcher-mus specification" or "flycatcher-mus
-interface".
+DR-16 to DR-22 were found when the implementation was reviewed against its
+runs. Each fix stands in "flycatcher-mus specification", "flycatcher-mus
+interface" or "flycatcher-mus integration notes".
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -171,3 +172,74 @@ interface".
        assertion until 8 cycles after its release, and a core reset cancels a
        ``START`` taken before it.
      - run ``start_in_reset``
+   * - DR-16
+     - Flat timing at SS in functional mode read setup -28.7 ps from
+       ``scan_in[52]`` to bank 3's first chain flip-flop, through a hold
+       buffer inside the bank, where the bank's view read +10.3 ps, 38 ps
+       optimistic (run top-run3). The views were nominal, without the
+       partitions' on-chip variation and with about 30 ps of offset on every
+       clocked arc, and the path only matters in shift mode.
+     - serious
+     - In functional mode setup from ``scan_in`` is not checked, since
+       ``scan_en`` is held low, and the testbench fails a functional run that
+       raises ``scan_en`` or ``test_mode``. Every port of a partition view is
+       measured again with the level's own variation, in a late and an early
+       view.
+     - flat timing and the view-to-flat comparison on release-1, the fault
+       tests/faults/bench_scan_enable_pulse.patch
+   * - DR-17
+     - To cover flat hold misses of up to 25.8 ps at FF on paths out of the
+       banks (run top-run2), the top derated every view delay to 0.75 on
+       early paths. Its hold stages then inserted 1,665 buffers in the clock
+       tree stage and 1,072 at global route (run top-run3).
+     - moderate
+     - The top reads each partition's early view on early paths and its late
+       view on late paths, with the views' derate at 1.0.
+     - hold buffer count and flat hold at FF on release-1
+       (FIGURE(hold buffers inserted at the top in release-1))
+   * - DR-18
+     - After the routed changes the top's detailed router left 293 markers in
+       the row west of the ingress (run top-run3), and routing the nets near
+       them again raised them to 4,533.
+     - moderate
+     - Fewer hold buffers in the crowded row, from the fix of DR-17.
+       Outcome FIGURE(router markers at the top in release-1).
+     - detailed routing and sign-off routing check of the top on release-1
+   * - DR-19
+     - Utilization was judged at placement, before the flow swaps the
+       flip-flops for their scan twins, so the check passed the banks at
+       56.9% and the correlator at 62.1% while the netlist as built stands
+       at 59.6% and 66.5%.
+     - moderate
+     - Utilization is the placement density of the netlist as built, judged
+       on the legalized scan stage with the placement and final figures
+       beside it. The resulting miss stands, because the outlines are frozen.
+     - scripts/check_levels.tcl on release-1
+   * - DR-20
+     - The clock report held ``axi_clk_out`` to within 30 ps of the AXI
+       registers' mean clock arrival, a tolerance that no budget derived. It
+       failed at +34.0 ps at SS (run top-run3) without saying whether any
+       AXI port missed.
+     - moderate
+     - The tolerance is the window that the AXI ports' flat slack leaves at
+       each corner.
+     - scripts/clock_report.tcl at SS, TT and FF on release-1
+   * - DR-21
+     - The interface stated that ``scan_out`` is 0 in functional use, while
+       in the stitched netlists each bit follows the last register of its
+       chain, and no bench checked it.
+     - minor
+     - ``scan_out`` carries no information outside shift mode and must be
+       ignored there. The four-state simulation checks it at 0 on the RTL and
+       does not judge it on the stitched netlists.
+     - four-state simulation, the fault
+       tests/faults/xcheck_scan_out_functional.patch
+   * - DR-22
+     - The README called the design signed off at every level while flat
+       timing, the clock report and the level figures failed, although
+       sign-off requires those checks to pass as well.
+     - moderate
+     - The README states that the design is not signed off and points to the
+       misses in signoff/pending.
+     - the own checks' verdict in ``make signoff`` (scripts/own_checks.sh) on
+       release-1

@@ -2,14 +2,13 @@
 flycatcher-mus integration notes
 ================================
 
-flycatcher-mus is delivered as one hard block, ``mus_top``, with its two
-hardened partitions inside. The SoC places one engine per carrier, and each
-engine is independent, with its own clocks, resets and registers. The outline
-is about 254 x 238 um, an estimate until the first synthesis, and is fixed at
-RTL freeze. Ports, registers and reset behaviour are specified in
-"flycatcher-mus interface".
-
-Figures marked "to be filled from the runs" are not measured yet.
+flycatcher-mus is delivered as one hard block, ``mus_top``, with its hardened
+partitions inside: four placements of ``sig_bank`` and one ``correlator``. The
+SoC places one engine per carrier, and each engine is independent, with its
+own clocks, resets and registers. The outline is 254.016 x 238.14 um and was
+fixed at RTL freeze. Ports, registers and reset behaviour are specified in
+"flycatcher-mus interface", and the floorplan, clocking and budgets are
+derived in "flycatcher-mus specification".
 
 Clocks
 ======
@@ -18,37 +17,78 @@ The SoC drives ``clk`` at 1.0 GHz on the south edge. It is the only clock
 input. The engine divides it by two to form its AXI clock and drives that
 clock out on ``axi_clk_out``, on the south edge next to the AXI pins. The
 SoC's AXI4-Lite master must run on ``axi_clk_out``, or on a clock with the
-same phase at the boundary, because the AXI port timing counts from that pin.
-The crossings between ``clk`` and ``axi_clk_out`` inside the engine are
-synchronous.
+same phase at the boundary, because the AXI ports are timed against that pin,
+with 1.0 ns of input and output delay (minimum 0) in the 2.0 ns period. The
+crossings between ``clk`` and ``axi_clk_out`` inside the engine are
+synchronous. ``axi_clk_out`` stays low while both resets are asserted and
+follows ``clk`` in shift mode.
+
+The difference ``d`` between the arrival of ``axi_clk_out`` at its pin and the
+mean clock arrival at the AXI registers moves slack between the AXI ports'
+setup and hold. The window within which ``d`` may lie at each corner is
+derived in "flycatcher-mus specification", section Forwarded AXI clock. The
+figures below come from scripts/clock_report.tcl on the final netlists with
+extracted parasitics. Arrivals count from 0 at the ``clk`` port.
 
 .. list-table:: Clock figures
    :header-rows: 1
 
    * - figure
-     - value
-   * - delay from ``clk`` to ``axi_clk_out``, slow and fast corner
-     - to be filled from the runs
-   * - insertion delay of ``clk`` to the port registers
-     - to be filled from the runs
-   * - ``axi_clk_out`` while both resets are asserted
-     - stopped low
-   * - ``axi_clk_out`` in shift mode
-     - follows ``clk``
+     - SS
+     - TT
+     - FF
+   * - ``clk`` at the top's registers, mean and skew
+     - FIGURE(clk mean and skew at SS)
+     - FIGURE(clk mean and skew at TT)
+     - FIGURE(clk mean and skew at FF)
+   * - ``axi_clk_out`` at its pin
+     - FIGURE(axi_clk_out latency at SS)
+     - FIGURE(axi_clk_out latency at TT)
+     - FIGURE(axi_clk_out latency at FF)
+   * - AXI registers, mean and skew
+     - FIGURE(AXI register mean and skew at SS)
+     - FIGURE(AXI register mean and skew at TT)
+     - FIGURE(AXI register mean and skew at FF)
+   * - difference ``d``
+     - FIGURE(d at SS)
+     - FIGURE(d at TT)
+     - FIGURE(d at FF)
+   * - window on ``d``
+     - FIGURE(window on d at SS)
+     - FIGURE(window on d at TT)
+     - FIGURE(window on d at FF)
 
 Resets
 ======
 
 ``rst_n`` resets the core and ``axi_rst_n`` the AXI side. Both are active
 low, may be asserted asynchronously, and are released inside the engine
-through synchronizers, so the SoC can release them at any time. The minimum
-lengths and what each port shows during a reset are given in
-"flycatcher-mus interface", section Resets. ``clk`` must run during every
-reset, because the synchronizers and the divider need its edges.
+through synchronizers, so the SoC can release them at any time. ``clk`` must
+run during every reset, because the synchronizers and the divider need its
+edges. At power-on both resets must be asserted together, for at least the
+longer of the two minimum lengths. Either domain can afterwards be reset alone
+without stopping the other's clock. The table repeats "flycatcher-mus
+interface", section Resets, which governs.
 
-At power-on both resets must be asserted together, for at least the longer of
-the two minimum lengths. Either domain can afterwards be reset alone without
-stopping the other's clock.
+.. list-table:: Reset lengths and ports
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - ports during the reset
+   * - ``rst_n`` alone
+     - 8 ``clk`` cycles
+     - ``csi_ready``, ``fb_ready`` and ``res_valid`` low from the assertion.
+       ``s_axi_awready`` and ``s_axi_wready`` low from at most 4 ``clk``
+       cycles after the assertion until 12 ``clk`` cycles after the release.
+       AXI reads are served and ``axi_clk_out`` keeps running.
+   * - ``axi_rst_n`` alone
+     - 16 ``clk`` cycles
+     - every AXI valid and ready output low, ``axi_clk_out`` running
+   * - both
+     - 16 ``clk`` cycles
+     - both of the above, with ``axi_clk_out`` stopped low within 3 ``clk``
+       cycles of the later assertion until either reset is released
 
 The valid and ready outputs (``csi_ready``, ``fb_ready``, ``res_valid``,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and
@@ -57,15 +97,20 @@ through the clear of a reset synchronizer and one gate. No transfer completes
 at or after the assertion. The SoC must not count a transfer at an edge that
 this fall may reach, and should drive each reset from a register on its own
 clock, so that the path from the reset pin to these outputs can be timed in
-the SoC. Its delay is to be filled from the runs.
+the SoC. The engine's constraints bound that path to 1.0 ns from ``rst_n`` and
+2.0 ns from ``axi_rst_n``. Its delay at SS is
+FIGURE(reset pin to valid and ready outputs at SS).
 
 Port budgets
 ============
 
-Every signal of an interface has the interface's budget, its ready
-included. Budgets count from the mean clock arrival at the engine's port
-registers, except the AXI4-Lite budgets, which count from the
-``axi_clk_out`` pin. Every input is taken as driven by ``BUFx2_ASAP7_75t_R``,
+Top
+---
+
+Every signal of an interface has the interface's budget, its ready included.
+Budgets count from the mean clock arrival at the engine's port registers,
+except the AXI4-Lite budgets, which count from the ``axi_clk_out`` pin. Every
+minimum delay is 0. Every input is taken as driven by ``BUFx2_ASAP7_75t_R``,
 and every output drives 10 fF.
 
 .. list-table:: Top port budgets
@@ -101,12 +146,24 @@ and every output drives 10 fF.
      - ``axi_clk_out``, at its pin
      - 1.0 ns
      - 1.0 ns
-   * - test
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - scan, shift mode
+     - ``scan_in``, ``scan_out``
      - south
-     - ``clk``, shift mode
-     - 5.0 ns
-     - 5.0 ns
+     - ``clk`` at 100 MHz
+     - 4.0 ns
+     - 4.0 ns
+   * - scan, functional mode
+     - ``scan_in``, ``scan_out``
+     - south
+     - ``clk``
+     - minimum 0, setup not checked
+     - 400 ps
+   * - test control
+     - ``scan_en``, ``test_mode``
+     - south
+     - none, constant in each mode
+     -
+     -
    * - resets
      - ``rst_n``, ``axi_rst_n``
      - south
@@ -114,53 +171,338 @@ and every output drives 10 fF.
      -
      -
 
+In shift mode the functional ports keep their functional budgets.
+
+Partitions
+----------
+
+Each partition's constraints give every port group an input or output delay
+of 600 ps (60% of the period, 6.0 ns in shift mode) with a minimum of 0,
+counted from the mean clock arrival at the partition's registers. Every port
+is registered on both sides of the boundary, and the longest hop outside is
+the one to the far end of a bank's cluster, so the same budgets hold in all
+four bank contexts ("flycatcher-mus specification", section Port budgets).
+The minimum of 0 makes each side meet hold on its own, which pads paths that
+the other side already meets. Budgets from the top's real minimum arrival are
+not yet applied.
+
+.. list-table:: ``sig_bank`` port groups
+   :header-rows: 1
+
+   * - group
+     - inputs
+     - outputs
+   * - CSI write
+     - ``wr_valid``, ``wr_user``, ``wr_subband``, ``wr_rate``, ``wr_sig``
+     - ``wr_done``
+   * - feedback
+     - ``fb_valid``, ``fb_user``, ``fb_subband``, ``fb_rate``
+     - ``fb_done``
+   * - read request
+     - ``rq_valid``, ``rq_user``, ``rq_subband``
+     -
+   * - read data
+     -
+     - ``rd_valid``, ``rd_sig``, ``rd_norm``
+   * - derate in
+     - ``dr_valid``, ``dr_user``, ``dr_step``, ``dr_exclude``, ``dr_last``
+     -
+   * - metric out
+     -
+     - ``mt_valid``, ``mt_hit``, ``mt_user``, ``mt_metric``, ``mt_last``
+   * - control and reset
+     - ``ctl_*``, ``rst_n``
+     -
+   * - scan
+     - ``scan_in``, ``test_mode``
+     - ``scan_out``
+
+.. list-table:: ``correlator`` port groups
+   :header-rows: 1
+
+   * - group
+     - inputs
+     - outputs
+   * - control and reset
+     - ``ctl_start``, ``ctl_subband``, ``ctl_member``, ``rst_n``
+     -
+   * - read request
+     -
+     - ``rq_valid``, ``rq_user``, ``rq_subband``
+   * - read data
+     - ``rd_valid``, ``rd_sig``, ``rd_norm``
+     -
+   * - derate out
+     -
+     - ``dr_valid``, ``dr_user``, ``dr_step``, ``dr_exclude``, ``dr_last``
+   * - scan
+     - ``scan_in``, ``test_mode``
+     - ``scan_out``
+
+``scan_en`` has no budget, because every level's constraints hold it constant
+in each mode.
+
+The tables below give the worst slack of the paths through each group's pins
+in flat timing, setup and hold in ps, the worst over SS and FF in functional
+mode. The flat timing report gives each mode and corner apart.
+
+.. list-table:: Worst flat slack of the bank port groups in each placed context
+   :header-rows: 1
+
+   * - group
+     - ``u_bank0``
+     - ``u_bank1``
+     - ``u_bank2``
+     - ``u_bank3``
+   * - CSI write
+     - FIGURE(u_bank0 csi write setup/hold)
+     - FIGURE(u_bank1 csi write setup/hold)
+     - FIGURE(u_bank2 csi write setup/hold)
+     - FIGURE(u_bank3 csi write setup/hold)
+   * - feedback
+     - FIGURE(u_bank0 feedback setup/hold)
+     - FIGURE(u_bank1 feedback setup/hold)
+     - FIGURE(u_bank2 feedback setup/hold)
+     - FIGURE(u_bank3 feedback setup/hold)
+   * - read request
+     - FIGURE(u_bank0 read request setup/hold)
+     - FIGURE(u_bank1 read request setup/hold)
+     - FIGURE(u_bank2 read request setup/hold)
+     - FIGURE(u_bank3 read request setup/hold)
+   * - read data
+     - FIGURE(u_bank0 read data setup/hold)
+     - FIGURE(u_bank1 read data setup/hold)
+     - FIGURE(u_bank2 read data setup/hold)
+     - FIGURE(u_bank3 read data setup/hold)
+   * - derate in
+     - FIGURE(u_bank0 derate in setup/hold)
+     - FIGURE(u_bank1 derate in setup/hold)
+     - FIGURE(u_bank2 derate in setup/hold)
+     - FIGURE(u_bank3 derate in setup/hold)
+   * - metric out
+     - FIGURE(u_bank0 metric out setup/hold)
+     - FIGURE(u_bank1 metric out setup/hold)
+     - FIGURE(u_bank2 metric out setup/hold)
+     - FIGURE(u_bank3 metric out setup/hold)
+   * - control and reset
+     - FIGURE(u_bank0 control setup/hold)
+     - FIGURE(u_bank1 control setup/hold)
+     - FIGURE(u_bank2 control setup/hold)
+     - FIGURE(u_bank3 control setup/hold)
+   * - scan
+     - FIGURE(u_bank0 scan setup/hold)
+     - FIGURE(u_bank1 scan setup/hold)
+     - FIGURE(u_bank2 scan setup/hold)
+     - FIGURE(u_bank3 scan setup/hold)
+
+.. list-table:: Worst flat slack of the correlator port groups
+   :header-rows: 1
+
+   * - group
+     - ``u_corr``
+   * - control and reset
+     - FIGURE(u_corr control setup/hold)
+   * - read request
+     - FIGURE(u_corr read request setup/hold)
+   * - read data
+     - FIGURE(u_corr read data setup/hold)
+   * - derate out
+     - FIGURE(u_corr derate out setup/hold)
+   * - scan
+     - FIGURE(u_corr scan setup/hold)
+
 Hand-off views
 ==============
 
-Make builds every view from a clean checkout. The partitions' views are
-handed over too, for flat timing and for the layout checks of the SoC.
+``make handoff`` collects the views of every level from its final database
+into ``build/handoff/<level>/`` and the pin order into
+``build/handoff/pin_order/``, and fails on a missing or empty view. The
+partitions' views are handed over too, for flat timing and for the layout
+checks of the SoC. Corners are SS (0.63 V, 100 C), TT and FF, named ``slow``,
+``typical`` and ``fast`` in the file names.
 
-.. list-table:: Hand-off views
+.. list-table:: Hand-off files of each level
    :header-rows: 1
 
-   * - view
-     - levels
-     - corners or modes
-   * - GDS
-     - ``mus_top``, ``sig_bank``, ``correlator``
-     - one
-   * - LEF abstract
-     - ``mus_top``, ``sig_bank``, ``correlator``
-     - one
-   * - Liberty timing model
-     - ``mus_top``
-     - SS 0.63 V 100 C, TT, FF, one corner per file
-   * - gate-level netlist
-     - every level
-     - one
-   * - SPEF
-     - every level
-     - slow with max RC, typical, fast with min RC
-   * - SDC
-     - ``mus_top``
-     - ``func`` and ``shift``
-   * - port budgets and flat timing report
-     - every level
-     - every mode and corner
+   * - file
+     - content
+     - valid for
+   * - ``<level>.lef``
+     - abstract with the outline, the signal and supply pins, and every layer
+       that the level uses blocked over the whole outline
+     - placement and routing around the level
+   * - ``final.gds``
+     - layout, the top's with the partitions' streams inside
+     - layout checks and assembly, with the SRAMs as empty cells
+   * - ``final.v``
+     - gate-level netlist with the scan chains stitched
+     - flat timing, simulation and equivalence
+   * - ``<level>_<corner>.lib``
+     - late timing view
+     - late paths (setup) at that corner
+   * - ``<level>_<corner>_early.lib``
+     - early timing view
+     - early paths (hold) at that corner
+   * - ``final_<corner>.spef``
+     - parasitics of the level's own nets, extracted with the kit's one set
+       of rules at every corner
+     - flat timing with the netlists
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of one mode, written by scripts/write_mode_sdc.tcl, with
+       the port budgets referenced to the register clock pin nearest the
+       mean clock arrival
+     - timing the level alone in that mode
 
-The Liberty model of the top is written without the driving cell of the
-clock port, one corner to a session. A model has one clock-to-output table,
-which follows the late path: for the partitions, the early arrival at the
-fast corner is 0.78 to 0.94 of the model's value. The top's constraints
-therefore derate the partitions' models to 0.75 on early paths, and an SoC
-that times the top by its model should derate it the same way for hold. Paths to the files are to be filled from
-the flow.
+The flat timing report is written by the project's own checks at the end of
+``make signoff``, into ``build/checks/flat_timing/``: the worst paths of each
+mode and corner (``<mode>_<corner>.rpt``), the worst slack of each path group
+and boundary crossing (``.crossings``), the worst slack of each partition port
+group in each placed context (``.budgets``), and an excerpt of all of them
+(``flat_timing_excerpt.txt``). ``make handoff`` does not copy it.
+
+Timing views
+------------
+
+OpenSTA's ``write_timing_model`` ignores the timing derates and adds about
+30 ps to every clocked arc, so its arcs are nominal. Each view is therefore
+measured again port by port, in the session that writes it, with one corner
+loaded and the level routed and extracted. The measurement uses the level's
+own on-chip variation (5%, and 10% on the SRAMs) and no clock uncertainty,
+since the top adds its own.
+
+.. list-table:: What each view is measured with
+   :header-rows: 1
+
+   * - arc
+     - condition
+     - late view
+     - early view
+   * - input setup check
+     - input slew of 100 ps
+     - measured
+     - measured, the same
+   * - input hold check
+     - the constraints' drive, ``BUFx2_ASAP7_75t_R``
+     - measured
+     - measured, the same
+   * - clock to output
+     - the constraints' load of 10 fF
+     - late arrival
+     - early arrival
+
+A clock-to-output table is scaled and shifted to the measured arrival at
+10 fF, and each entry takes the later of the two in the late view and the
+earlier in the early view. Away from 100 ps of input slew and 10 fF of load
+the views are an approximation, and flat timing is the judge.
+
+The top reads each partition's late view for late paths and its early view
+for early paths (``read_liberty -max`` and ``-min``) and sets the derate of
+these cells to 1.0, since they carry their own variation. This replaces a
+blanket early derate of 0.75 on the views, which had inserted 1,665 hold
+buffers in the clock tree stage and 1,072 at global route (run top-run3).
+
+The sign-off command takes one Liberty per corner, the late view at SS and
+TT and the early view at FF. Its top-level hold at SS and its setup at FF on
+paths from the partitions' outputs therefore read optimistic, and flat timing
+is the judge of those.
+
+The top's own late and early views are written the same way for the SoC,
+except on the AXI ports, which are timed against ``axi_clk_out``, on the
+resets, which are bounded as asynchronous inputs, and on ``scan_in``, whose
+setup is checked only in shift mode. These keep the nominal arcs of
+``write_timing_model``, so the SoC should time them from their budgets above.
+The view session lists every arc kept nominal.
+
+The SRAM timing models are characterized at the typical corner only, so every
+slack through a macro arc, in a view or in flat timing, is an estimate.
+
+Views against flat timing
+-------------------------
+
+Flat timing compares the slack that the top reads on the partitions' views
+with the flat slack at the partition pins of each port group, in both modes
+at SS and FF. The table gives the view's slack less the flat slack in ps,
+setup and hold, the largest over the copies. A positive figure means that the
+view is optimistic.
+
+.. list-table:: View less flat slack by port group
+   :header-rows: 1
+
+   * - partition and group
+     - func, SS
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - bank, CSI write
+     - FIGURE(view-flat bank csi write func SS)
+     - FIGURE(view-flat bank csi write func FF)
+     - FIGURE(view-flat bank csi write shift SS)
+     - FIGURE(view-flat bank csi write shift FF)
+   * - bank, feedback
+     - FIGURE(view-flat bank feedback func SS)
+     - FIGURE(view-flat bank feedback func FF)
+     - FIGURE(view-flat bank feedback shift SS)
+     - FIGURE(view-flat bank feedback shift FF)
+   * - bank, read request
+     - FIGURE(view-flat bank read request func SS)
+     - FIGURE(view-flat bank read request func FF)
+     - FIGURE(view-flat bank read request shift SS)
+     - FIGURE(view-flat bank read request shift FF)
+   * - bank, read data
+     - FIGURE(view-flat bank read data func SS)
+     - FIGURE(view-flat bank read data func FF)
+     - FIGURE(view-flat bank read data shift SS)
+     - FIGURE(view-flat bank read data shift FF)
+   * - bank, derate in
+     - FIGURE(view-flat bank derate in func SS)
+     - FIGURE(view-flat bank derate in func FF)
+     - FIGURE(view-flat bank derate in shift SS)
+     - FIGURE(view-flat bank derate in shift FF)
+   * - bank, metric out
+     - FIGURE(view-flat bank metric out func SS)
+     - FIGURE(view-flat bank metric out func FF)
+     - FIGURE(view-flat bank metric out shift SS)
+     - FIGURE(view-flat bank metric out shift FF)
+   * - bank, control and reset
+     - FIGURE(view-flat bank control func SS)
+     - FIGURE(view-flat bank control func FF)
+     - FIGURE(view-flat bank control shift SS)
+     - FIGURE(view-flat bank control shift FF)
+   * - bank, scan
+     - FIGURE(view-flat bank scan func SS)
+     - FIGURE(view-flat bank scan func FF)
+     - FIGURE(view-flat bank scan shift SS)
+     - FIGURE(view-flat bank scan shift FF)
+   * - correlator, control and reset
+     - FIGURE(view-flat corr control func SS)
+     - FIGURE(view-flat corr control func FF)
+     - FIGURE(view-flat corr control shift SS)
+     - FIGURE(view-flat corr control shift FF)
+   * - correlator, read request
+     - FIGURE(view-flat corr read request func SS)
+     - FIGURE(view-flat corr read request func FF)
+     - FIGURE(view-flat corr read request shift SS)
+     - FIGURE(view-flat corr read request shift FF)
+   * - correlator, read data
+     - FIGURE(view-flat corr read data func SS)
+     - FIGURE(view-flat corr read data func FF)
+     - FIGURE(view-flat corr read data shift SS)
+     - FIGURE(view-flat corr read data shift FF)
+   * - correlator, derate out
+     - FIGURE(view-flat corr derate out func SS)
+     - FIGURE(view-flat corr derate out func FF)
+     - FIGURE(view-flat corr derate out shift SS)
+     - FIGURE(view-flat corr derate out shift FF)
+   * - correlator, scan
+     - FIGURE(view-flat corr scan func SS)
+     - FIGURE(view-flat corr scan func FF)
+     - FIGURE(view-flat corr scan shift SS)
+     - FIGURE(view-flat corr scan shift FF)
 
 Pin order
 =========
 
-The pins of each outer edge are placed in groups, centred as below. The order
-inside each group is to be filled from the flow.
+The pins of each outer edge are placed in groups, centred as below.
 
 .. list-table:: Pin groups by edge
    :header-rows: 1
@@ -181,6 +523,16 @@ inside each group is to be filled from the flow.
      - none
      -
 
+``make handoff`` writes the full order of every edge with pins as a CSV,
+``build/handoff/pin_order/<level>_<edge>.csv``, with each pin's layer and its
+position in um from the west or south end of the edge in the level's own
+frame. The edges are the top's west, east and south edges and each
+partition's edge that faces the crossbar row. scripts/pin_order.tcl writes
+nothing when a pin lies off its edge, stands on an edge that faces no
+neighbour, or meets another pin on one layer. Its summary is below.
+
+FIGURE(pin order table)
+
 Scan
 ====
 
@@ -197,40 +549,112 @@ Scan
      - 0
      - 1
    * - ``scan_in[67:0]``
-     - don't care
+     - don't care, setup not checked
      - chain inputs
    * - ``scan_out[67:0]``
-     - 0
+     - no information, to be ignored
      - chain outputs
    * - ``rst_n``, ``axi_rst_n``
      - as required
      - 1, released
 
+The engine's timing in functional mode relies on ``scan_en`` and
+``test_mode`` being low, and the testbench fails any functional run in which
+either goes high. ``scan_out`` is tied low in the RTL, but in the delivered
+netlist each bit follows the last register of its chain, as stated in
+"flycatcher-mus specification", section Scan ports in functional mode.
+
 The chains shift at 100 MHz on ``clk``. There are 68 chains of at most 300
 flip-flops each. Bits 15:0 belong to the top's own logic, 25:16, 35:26, 45:36
-and 55:46 to ``u_bank0`` to ``u_bank3``, and 67:56 to ``u_corr``. The length
-of every chain is to be filled from the runs. The SRAM macros are not covered
+and 55:46 to ``u_bank0`` to ``u_bank3``, and 67:56 to ``u_corr``. Each bank
+has 10 chains of 261 to 262 flip-flops, the correlator 12 of 230 and the top
+16 of 265 to 266 (runs scan-3 and top-run3). The SRAM macros are not covered
 by scan.
 
 Power
 =====
 
-The supply pins are ``VDD`` and ``VSS`` on M9, over the whole block. The SoC
-feeds them from its bumps. The engine's static drop is held to 2% at the top
-and 1% inside each partition, computed with supply at source points on M9.
-Each rail's bumps are taken as 16 um pads on every second M9 strap of that
-rail, 43.2 um apart, in rows 50 um apart, with VDD and VSS alternating along a
-row. The SoC's bump plan must match that pitch or be denser, and the drop
-from the bumps to those points is the SoC's own.
+The top's grid is on M8 and M9, and each partition's grid ends on M6 with its
+supply pins there. The supply pins of the engine are ``VDD`` and ``VSS`` on
+M9, over the whole block, and the SoC feeds them from its bumps. The drop is
+computed with supply at source points on M9, at bumps taken as 16 um pads on
+every second M9 strap of each rail, 43.2 um apart, in rows 50 um apart, with
+VDD and VSS alternating along a row. The SoC's bump plan must match that
+pitch or be denser, and the drop from the bumps to those points is the SoC's
+own.
+
+The static drop limit of 3% per rail is shared out as 2% at the top and 1%
+inside each partition, because the drops add. Each 256x128 macro is taken at
+3.0 mW and each 256x64 macro at 2.0 mW, which is 8.0 mW a bank and 32 mW in
+all.
 
 .. list-table:: Power figures
    :header-rows: 1
 
-   * - figure
-     - value
-   * - SRAM macros, taken for the drop
-     - 32 mW (four banks of 8.0 mW)
-   * - total power in the workload run, typical corner
-     - correlator 14.1 mW (run corr-signoff-1); bank and top not yet measured
-   * - static drop, top and partitions
-     - to be filled from the runs
+   * - level
+     - power on the workload run, typical corner
+     - static drop, VDD and VSS
+     - run
+   * - ``correlator``
+     - 14.1 mW
+     - 0.15%
+     - corr-signoff-3
+   * - ``sig_bank``
+     - 19.55 mW
+     - 0.26% and 0.25%
+     - bank-signoff-6
+   * - ``mus_top``
+     - FIGURE(mus_top power)
+     - FIGURE(mus_top static drop VDD and VSS)
+     - release-1
+
+Checks skipped, sampled or unmet
+================================
+
+.. list-table:: Checks skipped, sampled or unmet
+   :header-rows: 1
+
+   * - check
+     - state
+     - reason
+   * - DRC of the top
+     - sampled, 125 of 624 windows (top-signoff-2)
+     - the sign-off deck samples windows at the top
+   * - SRAM timing
+     - estimated
+     - the SRAM models are characterized at the typical corner only, so
+       every slack through a macro arc is an estimate
+   * - SRAM layout
+     - not in the GDS
+     - the SRAMs are the kit's fakeram macros, held as empty cells
+   * - sign-off timing of the top
+     - on the partitions' views, not flat
+     - the command takes one Liberty per corner, so hold at SS and setup at
+       FF on partition outputs read optimistic and flat timing judges them
+   * - flat timing
+     - at SS and FF only
+     - TT is timed flat only by the clock report
+   * - top view on AXI ports, resets and ``scan_in``
+     - nominal arcs
+     - timed against ``axi_clk_out``, bounded as asynchronous, or checked
+       for setup in shift mode only, so not measured again
+   * - ``scan_out`` in the four-state simulation
+     - not judged on the stitched netlists
+     - each bit follows the last register of its chain
+   * - setup from the partitions' ``scan_in`` in functional mode
+     - checked at the functional period inside the partitions
+     - conservative, and open until the partitions' next rebuild
+   * - port budget minimums
+     - 0 on every partition port
+     - budgets from the top's real minimum arrival are not yet applied
+   * - utilization of the partitions
+     - unmet, bank 59.6% and correlator 66.5% at the scan stage against
+       56% and 62% +/- 2
+     - the outlines were sized without scan flip-flops and are frozen
+   * - detailed routing of the top
+     - 293 router markers in the row west of the ingress (top-run3), now
+       FIGURE(router markers at the top in release-1)
+     - sign-off's routing check found no short or open there
+   * - left unmet by release-1
+     - FIGURE(checks left unmet by release-1)
+     - FIGURE(reasons for the checks left unmet by release-1)

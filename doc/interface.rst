@@ -125,7 +125,7 @@ transfer. Ready may rise and fall freely.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 68, 68
-     - scan chains; ``scan_out`` is 0 in functional use
+     - scan chains, with no information on ``scan_out`` outside shift mode
 
 The result payload is 3 + 8 + 56 + 96 = 163 bits. A layer whose valid bit is
 clear has user 0 and metric 0.
@@ -435,4 +435,7 @@ not been cleared since power-up: after both resets, no pass starts until
 software writes ``START``.
 
 In shift mode (``test_mode`` high), ``axi_clk`` is replaced by ``clk`` and the
-chains shift at 100 MHz with ``scan_en`` high.
+chains shift at 100 MHz with ``scan_en`` high. In functional use ``scan_en``
+and ``test_mode`` must be low. The RTL ties ``scan_out`` low, but once the
+chains are stitched each bit follows the last register of its chain, so
+outside shift mode ``scan_out`` carries no information and must be ignored.

@@ -51,11 +51,11 @@ file, and the clock and reset logic.
      - not set
      - M1 to M7
 
-Utilization is standard cells and macros over the core area of the level.
-Bank ``b`` holds users ``32b`` to ``32b+31`` and sees only the local user
-number, 0 to 31. For each of its users and each subband it keeps the
-signature in the two 256x128 macros and one 64-bit PF word in the 256x64
-macro. The correlator keeps no state from one layer to the next.
+Utilization is defined in `Utilization`_. Bank ``b`` holds users ``32b`` to
+``32b+31`` and sees only the local user number, 0 to 31. For each of its
+users and each subband it keeps the signature in the two 256x128 macros and
+one 64-bit PF word in the 256x64 macro. The correlator keeps no state from
+one layer to the next.
 
 The correlator has ``LANES`` complex multiply-accumulate lanes and takes
 ``16/LANES`` cycles for one candidate. ``LANES`` is 8 or 16. It is set after
@@ -95,7 +95,7 @@ budget as a data input. Cycle numbers count rising edges of ``clk``.
      - scan shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8 (bank), 12 (correlator)
+     - 10 (bank), 12 (correlator)
      - scan chains, stitched in the flow, with ``scan_out`` tied low in the RTL
 
 .. list-table:: ``sig_bank`` ports
@@ -479,11 +479,11 @@ outer edge is given in "flycatcher-mus integration notes", section Pin order.
      - M4, M6
      - about 9 um
    * - top, south edge
-     - 224 (clock and reset 4, AXI 98, test 122)
+     - 240 (clock and reset 4, AXI 98, test 138)
      - M5, M7
-     - about 12 um
+     - about 13 um
    * - bank cluster, inner edge
-     - 748 (441 in, 307 out)
+     - 752 (443 in, 309 out)
      - M3, M5
      - about 31 um
    * - correlator cluster, south edge
@@ -586,6 +586,33 @@ Clock gates are instances of ``mus_clock_gate``, which holds the kit's ICG
 cell, in the RTL only. Their test enable is ``scan_en``, so every gated
 register shifts in shift mode.
 
+Forwarded AXI clock
+-------------------
+
+The AXI4-Lite ports are timed against ``axi_clk_out`` at its pin, with an
+input and an output delay of 1.0 ns (minimum 0) in the 2.0 ns period. Inside
+the engine these paths start and end at the AXI registers, so their slack
+depends on the difference ``d`` between the arrival of ``axi_clk_out`` at the
+pin and the mean clock arrival at the AXI registers. A later ``axi_clk_out``
+takes time from the inputs' setup and the outputs' hold and gives it to the
+inputs' hold and the outputs' setup. At each corner ``d`` may therefore move
+within the window below, in which every slack is the worst of its kind over
+the AXI ports in flat timing at that corner.
+
+.. list-table:: Tolerance on the forwarded clock
+   :header-rows: 1
+
+   * - bound
+     - value
+   * - earliest
+     - ``d - min(input hold slack, output setup slack)``
+   * - latest
+     - ``d + min(input setup slack, output hold slack)``
+
+scripts/clock_report.tcl computes ``d`` and the window at SS, TT and FF and
+fails where ``d`` lies outside it. The figures are given in "flycatcher-mus
+integration notes", section Clocks.
+
 Partition insertion delay
 -------------------------
 
@@ -594,12 +621,13 @@ tree synthesis of the top treats the partition's ``clk`` pin as one more
 sink. Left alone, the partition's registers would then be late against the
 top's stations by the whole insertion delay of the partition. The insertion
 delay of each partition, from its ``clk`` pin to its registers, is therefore
-measured after its clock tree synthesis (bank 0.215 ns at SS and 0.131 ns
-at FF after its tree, correlator 0.123 ns and 0.076 ns routed) and given to the
-top's clock tree synthesis as the delay behind that pin, so that the top's
-tree reaches the pin early by that amount. The skew that remains at the port
-registers counts against the outside share of the port budget, and flat timing
-over both levels checks it.
+measured on the partition's routed and extracted database in the session that
+writes its timing views (bank FIGURE(bank insertion delay at SS and FF),
+correlator FIGURE(correlator insertion delay at SS and FF)). The view gives it
+to the top's clock tree synthesis as the delay behind that pin, so that the
+top's tree reaches the pin early by that amount. The skew that remains at the
+port registers counts against the outside share of the port budget, and flat
+timing over both levels checks it.
 
 Resets
 ======
@@ -765,6 +793,28 @@ chains of at most 262, the correlator's chains hold 230 and the top's 266.
 The synchronizer stages of ``rst_sync_n``, ``axi_rst_sync_n`` and
 ``axi_rst_clk_n`` are not scanned. The macros are not tested by scan.
 
+Scan ports in functional mode
+-----------------------------
+
+In functional mode ``scan_en`` is held low, as every level's constraints
+state by case analysis, and so is ``test_mode`` at the top. No register then
+captures ``scan_in``, so the top's constraints, and flat timing with them,
+check no setup from ``scan_in`` in functional mode
+(``set_false_path -setup -from scan_in*``, functional mode only). Hold from
+``scan_in`` stays checked. The testbench fails any functional run in which
+``scan_en`` or ``test_mode`` goes high, and the deliberate fault
+tests/faults/bench_scan_enable_pulse.patch shows it failing. The partitions'
+constraints still time their scan inputs for setup at the functional period,
+which is conservative inside a partition. This difference from the top stays
+open until the partitions take the same exception at their next rebuild.
+
+The RTL and the synthesized netlists tie ``scan_out`` low. Once the flow has
+stitched the chains, each bit follows the last register of its chain, so in
+functional use ``scan_out`` carries no information and the SoC must ignore it
+outside shift mode. The four-state simulation (tests/xcheck_tb.sv) checks
+that ``scan_out`` is 0 on the RTL and does not judge it on the stitched
+netlists.
+
 Power
 =====
 
@@ -818,9 +868,9 @@ at the bumps, not from every strap.
 Sizes and margins
 =================
 
-The figures in this section are estimates. The outlines rest on about
-0.13 um2 per cell and are replaced by the first synthesis, and the pass time
-rests on the stage counts of the pipeline.
+The pass time, the row height and the budgets rest on the stage counts of
+the pipeline and on estimates of wire and cell delay. The outlines were fixed
+at RTL freeze from the first synthesis.
 
 Pass time
 ---------
@@ -856,44 +906,93 @@ The measured figure is ``pass_cycles`` of the workload run, 16,987 cycles.
 Outlines
 --------
 
-.. list-table:: Outlines at the planned utilizations
+The outlines were fixed at RTL freeze and stand as die-area goals in each
+level's limits. They were sized from the cell area of the first synthesis
+(run synth-1), which has no scan flip-flops, with the macros, at the target
+utilization.
+
+.. list-table:: Outlines
    :header-rows: 1
 
    * - level
-     - cells
-     - cell area
-     - macro area
-     - utilization
-     - core area
      - outline
+     - die area (goal)
+     - core area
+     - cell area at synthesis
+     - macro area
+     - target
    * - ``sig_bank``
-     - 18,000
-     - 2,340 um2
+     - 90.744 x 103.14 um
+     - 9,359.4 um2
+     - 8,942.8 um2
+     - 1,498 um2
      - 3,511 um2
      - 56%
-     - 10,449 um2
-     - about 100 x 104 um
    * - ``correlator``
-     - 25,000
-     - 3,250 um2
+     - 58.344 x 103.14 um
+     - 6,017.7 um2
+     - 5,671.0 um2
+     - 3,518 um2
      - none
      - 62%
-     - 5,242 um2
-     - about 50 x 104 um
    * - ``mus_top``
-     - 11,000
-     - 1,430 um2
+     - 254.016 x 238.14 um
+     - 60,491.4 um2
+     - 58,923.3 um2
+     - 1,819 um2, own cells
      - the partitions
      - not set
-     - 60,452 um2
-     - about 254 x 238 um
 
-The die is two banks, the correlator and two plain channels wide
-(100 + 2 + 50 + 2 + 100 = 254 um) and two banks and the row tall
-(104 + 30 + 104 = 238 um). Its aspect ratio is 1.07, against the limit of 1.3.
-The top's own cells have the row (about 7,600 um2) and the south notch (about
-5,600 um2), far more than their area, because the row's height is set by its
-wiring.
+The die's width holds two banks and the correlator with the plain channels
+between them, and its height two banks and the crossbar row. Its aspect
+ratio is 1.07, against the limit of 1.3. The top's own cells have the row and
+the south notch, far more than their area, because the row's height is set by
+its wiring.
+
+Utilization
+-----------
+
+Utilization is the placement density of the netlist as it is built, scan
+flip-flops included. It is the area of the standard cells, with
+taps counted and fill and decap cells not, plus the macros, over the core
+area. It is measured on the legalized database of the scan stage, because the
+flow swaps the flip-flops for their scan twins after global placement, so a
+figure taken at placement counts plain flip-flops. scripts/check_levels.tcl
+judges it there against the target within 2 points either way, and reports
+the placement and final figures beside it. For the top it reports the own
+area instead, its cells over its core less the partitions' outlines, which
+leaves the crossbar row and the south notch.
+
+.. list-table:: Utilization (run FIGURE(name of the current build's run))
+   :header-rows: 1
+
+   * - level
+     - target
+     - placement
+     - scan stage, judged
+     - final
+   * - ``sig_bank``
+     - 56% +/- 2
+     - 56.9%
+     - 59.6%, missed
+     - FIGURE(sig_bank final utilization)
+   * - ``correlator``
+     - 62% +/- 2
+     - 62.1%
+     - 66.5%, missed
+     - FIGURE(correlator final utilization)
+   * - ``mus_top``, own area
+     - not set
+     - not reported
+     - not reported
+     - FIGURE(mus_top own area, final)
+
+Both partitions miss their targets, the bank by 3.6 points and the correlator
+by 4.5 points against a tolerance of 2. The outlines were sized from the
+synthesized area without scan flip-flops, and the kit's scan flip-flop
+(SDFHx1, 1.35 um wide) is a quarter larger than the plain one (DFFHQNx1,
+1.08 um), so the scan swap raises the density by 2.7 points in the bank and
+4.4 points in the correlator. The outlines are frozen, so the miss stands.
 
 Crossbar row height
 -------------------
@@ -927,15 +1026,30 @@ Port budgets
 Every partition port is registered on both sides of the boundary, by the
 partition's port register and by a top station. The cycle of 1,000 ps is
 split into 600 ps outside the partition and 400 ps inside, taken from the mean
-clock arrival at the registers. A partition's SDC sets an input delay and an
-output delay of 600 ps with a minimum of 0, so each side meets hold on its
-own. The inside share covers a port register within about 40 um of its pin.
-The outside share covers a station's clock-to-output and up to about 150 um
-of repeated row wire, the longest hop being from the request station at the
-centre to the far end of a bank's cluster, together with the skew left after
-insertion-delay balancing. The 30 ps setup uncertainty and the
-derates apply on each side. The top is timed against the partitions' own
-Liberty models, and flat timing confirms the split.
+clock arrival at the partition's registers. Each partition's constraints
+therefore give every port group an input or output delay of 600 ps (60% of
+the period, 6.0 ns in shift mode) with a minimum of 0. The groups and their
+ports are listed in "flycatcher-mus integration notes", section Port budgets.
+The inside share covers a port register within about 40 um of its pin. The
+outside share covers a station's clock-to-output and up to about 150 um of
+repeated row wire, together with the skew left after insertion-delay
+balancing. The longest hop is from the request station at the centre of the
+row to the far end of a bank's cluster. The four bank contexts differ only by
+mirroring, each with its cluster centred on its inner edge and its station
+beside it, so no context has a longer hop and the same budgets hold in all
+four. The 30 ps setup uncertainty and the derates apply on each side.
+
+The minimum of 0 makes each side meet hold on its own, which pads paths that
+the other side already meets (for example a hold chain of 368 ps on a bank
+scan input, run top-run3). Budgets from the top's real minimum arrival are
+not yet applied.
+
+The top is implemented against the partitions' timing views, the late view on
+late paths and the early view on early ones, each with the partition's own
+on-chip variation ("flycatcher-mus integration notes", section Timing
+views). Flat timing over both levels judges the split, and its worst slack
+for each port group in each placed context is given in the integration
+notes.
 
 Read-latency budget
 -------------------

@@ -26,4 +26,9 @@ handoff: $(foreach level,$(LEVELS),views-$(level) build/$(level)/final.gds)
 	done
 	openroad -exit -no_init -no_splash scripts/pin_order.tcl
 	test -s $(HANDOFF)/pin_order/summary.rst
+	test -s build/checks/flat_timing/flat_timing_excerpt.txt || \
+	  { echo "handoff: no flat timing report; make own-checks writes it"; exit 1; }
+	mkdir -p $(HANDOFF)/flat_timing
+	cp build/checks/flat_timing/flat_timing_excerpt.txt build/checks/flat_timing/*.crossings \
+	  build/checks/flat_timing/*.budgets build/checks/flat_timing/*.rpt $(HANDOFF)/flat_timing/
 	ls -l $(HANDOFF)/*
