@@ -127,3 +127,152 @@ proc partition_of {pin} {
   }
   return [expr {[$instance is_leaf] ? "top" : [get_full_name $instance]}]
 }
+
+# Partition views by corner, late or early, as the top's flow writes them.
+proc view {level corner side} {
+  set name ${level}_$corner[expr {$side eq "early" ? "_early" : ""}]
+  return [setting VIEW_$name build/$level/$name.lib]
+}
+
+# The top alone at one corner, with each partition as its views, the late
+# one for late paths and the early one for early paths, and the top's
+# constraints in one mode. A missing file stops the session with a FAIL line
+# under its name.
+proc read_view_design {name corner mode} {
+  set files [list [netlist mus_top]]
+  foreach level [dict keys $::copies] {
+    lappend files [view $level $corner late] [view $level $corner early]
+  }
+  set extracted [expr {!$::no_spef && "mus_top" ni [unextracted $corner]}]
+  if {$extracted} {
+    lappend files [spef mus_top $corner]
+  }
+  set absent {}
+  foreach file $files {
+    if {![file exists $file]} {
+      lappend absent $file
+    }
+  }
+  if {[llength $absent]} {
+    puts "$name: FAIL, [join $absent {, }] [expr {[llength $absent] > 1 ? "are" : "is"}] missing"
+    exit 1
+  }
+
+  foreach lib [concat [corner_libs [dict get $::library_corner $corner]] $::sram_libs] {
+    read_liberty $lib
+  }
+
+  # The timer takes the late view's arc wherever the early view lacks one,
+  # with only a warning, so a pair of views that differ stops the session.
+  foreach level [dict keys $::copies] {
+    read_liberty -max [view $level $corner late]
+    sta::redirect_string_begin
+    read_liberty -min [view $level $corner early]
+    set said [sta::redirect_string_end]
+    puts -nonewline $said
+    set unmatched [regexp -all -line {not found in cell} $said]
+    if {$unmatched} {
+      puts "$name: FAIL, [view $level $corner early] lacks $unmatched arcs or pins of [view $level $corner late]"
+      exit 1
+    }
+  }
+
+  read_verilog [netlist mus_top]
+  link_design mus_top
+  if {$extracted} {
+    read_spef [spef mus_top $corner]
+  }
+  set ::SIGNOFF_MODE $mode
+  set ::clock_tree_built [expr {!$::no_spef}]
+  read_sdc flow/mus_top/mus_top.sdc
+}
+
+# worst_path SIDE ARGS: slack, startpoint and endpoint of the worst path that
+# find_timing_paths finds with ARGS, or nothing where there is none
+proc worst_path {side args} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $side {*}$args] {
+    set slack [get_property $path slack]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                   [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
+# port groups of each partition by the prefixes of their ports
+set port_groups {
+  sig_bank {
+    {csi write} wr_ feedback fb_ {read request} rq_ {read data} rd_ {derate in} dr_
+    {metric out} mt_ {control and reset} {ctl_ rst_n} scan {scan_ test_mode}
+  }
+  correlator {
+    {control and reset} {ctl_ rst_n} {read request} rq_ {read data} rd_ {derate out} dr_
+    scan {scan_ test_mode}
+  }
+}
+
+# The worst setup and hold path through the pins of each port group of each
+# partition copy, by "copy group" in table order, or "no copy" or "no pin"
+# in place of the two. The port patterns are read from each partition's
+# constraints, and each must fall into one group. Whatever doesn't match is
+# added to the list named by problems_name.
+proc port_group_paths {problems_name} {
+  upvar $problems_name problems
+  set rows {}
+  dict for {level groups} $::port_groups {
+    set channel [open flow/$level/$level.sdc]
+    set text [read $channel]
+    close $channel
+    set patterns {}
+    foreach {call ports} [regexp -all -inline {budget_(?:inputs|outputs)\s+\[get_ports\s+\{?([^\]\}]*)} $text] {
+      foreach pattern $ports {
+        set found ""
+        dict for {group prefixes} $groups {
+          foreach prefix $prefixes {
+            if {[string match $prefix* $pattern]} {
+              set found $group
+            }
+          }
+        }
+        if {$found eq ""} {
+          lappend problems "budgets: $pattern of $level.sdc is in no port group"
+        } else {
+          dict lappend patterns $found $pattern
+        }
+      }
+    }
+    dict for {group prefixes} $groups {
+      if {![dict exists $patterns $group]} {
+        lappend problems "budgets: $level.sdc budgets no port of $group"
+        dict set patterns $group {}
+      }
+    }
+
+    foreach instance [dict get $::copies $level] {
+      if {![llength [get_cells -quiet $instance]]} {
+        dict set rows $instance "no copy"
+        continue
+      }
+      dict for {group prefixes} $groups {
+        set pins {}
+        foreach pattern [dict get $patterns $group] {
+          set matched [get_pins -quiet $instance/$pattern]
+          if {![llength $matched]} {
+            lappend problems "budgets: no pin $instance/$pattern"
+          }
+          lappend pins {*}$matched
+        }
+        if {![llength $pins]} {
+          dict set rows "$instance $group" "no pin"
+          continue
+        }
+        foreach {side label} {max setup min hold} {
+          dict set rows "$instance $group" $label [worst_path $side -through $pins]
+        }
+      }
+    }
+  }
+  return $rows
+}

@@ -4,20 +4,6 @@ set partitions [concat {*}[dict values $copies]]
 set regions [concat top $partitions]
 set handoff_problems {}
 
-# worst_path SIDE ARGS: slack, startpoint and endpoint of the worst path that
-# find_timing_paths finds with ARGS, or nothing where there is none
-proc worst_path {side args} {
-  set worst {}
-  foreach path [find_timing_paths -path_delay $side {*}$args] {
-    set slack [get_property $path slack]
-    if {![llength $worst] || $slack < [lindex $worst 0]} {
-      set worst [list $slack [get_full_name [get_property $path startpoint]] \
-                   [get_full_name [get_property $path endpoint]]]
-    }
-  }
-  return $worst
-}
-
 proc table_row {channel name side worst} {
   if {[llength $worst]} {
     lassign $worst slack start end
@@ -139,72 +125,17 @@ foreach pair $pairs {
 }
 close $crossings
 
-# Port groups by the prefixes of their ports. The port patterns are read from
-# each partition's constraints, and each must fall into one group.
-set port_groups {
-  sig_bank {
-    {csi write} wr_ feedback fb_ {read request} rq_ {read data} rd_ {derate in} dr_
-    {metric out} mt_ {control and reset} {ctl_ rst_n} scan {scan_ test_mode}
-  }
-  correlator {
-    {control and reset} {ctl_ rst_n} {read request} rq_ {read data} rd_ {derate out} dr_
-    scan {scan_ test_mode}
-  }
-}
+# port groups of every copy
 set budgets [open $work/${mode}_$corner.budgets w]
 puts $budgets "port budgets in every placed context, $mode mode, $corner corner, [parasitics_note $corner]"
 puts $budgets "slack of the worst path through the partition's pins of each port group"
 puts $budgets [format $row_format "copy and port group" side slack_ps startpoint endpoint]
-dict for {level groups} $port_groups {
-  set channel [open flow/$level/$level.sdc]
-  set text [read $channel]
-  close $channel
-  set patterns {}
-  foreach {call ports} [regexp -all -inline {budget_(?:inputs|outputs)\s+\[get_ports\s+\{?([^\]\}]*)} $text] {
-    foreach pattern $ports {
-      set found ""
-      dict for {group prefixes} $groups {
-        foreach prefix $prefixes {
-          if {[string match $prefix* $pattern]} {
-            set found $group
-          }
-        }
-      }
-      if {$found eq ""} {
-        lappend handoff_problems "budgets: $pattern of $level.sdc is in no port group"
-      } else {
-        dict lappend patterns $found $pattern
-      }
-    }
-  }
-  dict for {group prefixes} $groups {
-    if {![dict exists $patterns $group]} {
-      lappend handoff_problems "budgets: $level.sdc budgets no port of $group"
-      dict set patterns $group {}
-    }
-  }
-
-  foreach instance [dict get $copies $level] {
-    if {$instance in $missing} {
-      puts $budgets [format $row_format $instance - "no copy" "" ""]
-      continue
-    }
-    dict for {group prefixes} $groups {
-      set pins {}
-      foreach pattern [dict get $patterns $group] {
-        set matched [get_pins -quiet $instance/$pattern]
-        if {![llength $matched]} {
-          lappend handoff_problems "budgets: no pin $instance/$pattern"
-        }
-        lappend pins {*}$matched
-      }
-      if {![llength $pins]} {
-        puts $budgets [format $row_format "$instance $group" - "no pin" "" ""]
-        continue
-      }
-      foreach {side label} $sides {
-        table_row $budgets "$instance $group" $label [worst_path $side -through $pins]
-      }
+dict for {row row_paths} [port_group_paths handoff_problems] {
+  if {$row_paths in {"no copy" "no pin"}} {
+    puts $budgets [format $row_format $row - $row_paths "" ""]
+  } else {
+    dict for {label worst} $row_paths {
+      table_row $budgets $row $label $worst
     }
   }
 }

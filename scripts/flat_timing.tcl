@@ -3,10 +3,12 @@ source scripts/flat_design.tcl
 set work [work_folder flat_timing]
 
 # Each mode and corner is timed in an sta session of its own, since a second
-# corner in one session mixes the corners' latencies of the divided clock.
+# corner in one session mixes the corners' latencies of the divided clock. A
+# second session times the top on the partitions' views after the flat one.
 if {![info exists ::env(MODE)]} {
   set results {}
   set verdicts {}
+  set view_differences {}
   set failed 0
   foreach corner {slow fast} {
     foreach mode {func shift} {
@@ -32,7 +34,22 @@ if {![info exists ::env(MODE)]} {
       }
       puts $handoff
       lappend verdicts $handoff
-      incr failed [expr {$status != 0 || $verdict ne "PASS" || $handoff_verdict ne "PASS"}]
+
+      set view_log $work/${mode}_${corner}_views.log
+      file delete $work/${mode}_$corner.correlation
+      lassign [run_session [info script] $view_log [list MODE=$mode CORNER=$corner VIEWS=1]] view_status view_text
+      if {![regexp -line "^flat $mode $corner correlation: (PASS|FAIL).*$" $view_text correlation correlation_verdict]} {
+        set correlation "flat $mode $corner correlation: FAIL, no result (see $view_log)"
+        set correlation_verdict FAIL
+      }
+      puts $correlation
+      lappend verdicts $correlation
+      if {![regexp -line "^flat $mode $corner view minus flat: (.*)$" $view_text -> differences]} {
+        set differences "no result"
+      }
+      dict set view_differences "$mode $corner" $differences
+      incr failed [expr {$status != 0 || $verdict ne "PASS" || $handoff_verdict ne "PASS" ||
+                         $view_status != 0 || $correlation_verdict ne "PASS"}]
     }
   }
   set parasitics [parasitics_note {slow fast}]
@@ -90,6 +107,13 @@ if {![info exists ::env(MODE)]} {
     }
     puts $excerpt [string trimright $wrapped ,]
   }
+
+  # view against flat timing, one line a mode and corner
+  puts $excerpt "\nview minus flat slack at the partition pins in ps, setup / hold, the largest over the copies"
+  puts $excerpt "of each port group (above 0: the view is optimistic)"
+  dict for {column differences} $view_differences {
+    puts $excerpt "$column: $differences"
+  }
   puts $excerpt "\n[join $verdicts "\n"]"
   close $excerpt
   puts "flat timing excerpt: $work/flat_timing_excerpt.txt"
@@ -104,6 +128,108 @@ if {![info exists ::env(MODE)]} {
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
+
+# The view session times the same top with the partitions as their views
+# and sets its slack at the partition pins against the flat session's table.
+if {[string is true -strict [setting VIEWS 0]]} {
+  set name "flat $mode $corner correlation"
+  read_view_design $name $corner $mode
+  set problems {}
+
+  # flat slack by copy, group and side
+  set table $work/${mode}_$corner.budgets
+  if {![file exists $table]} {
+    puts "$name: FAIL, $table is missing"
+    exit 1
+  }
+  set flat {}
+  set channel [open $table]
+  foreach line [lrange [split [read $channel] "\n"] 3 end] {
+    if {[regexp {^(\S+(?: \S+)*) +(setup|hold|-) +(no path|no pin|no copy|-?\d+\.\d)(?:  |$)} $line -> row side slack]} {
+      dict set flat $row $side $slack
+    } elseif {$line ne ""} {
+      lappend problems "unparsed line in $table: $line"
+    }
+  }
+  close $channel
+
+  set level_of {}
+  dict for {level instances} $copies {
+    foreach instance $instances {
+      dict set level_of $instance $level
+    }
+  }
+  set row_format "%-26s %-5s %9s %9s %9s  %s  %s"
+  set correlation [open $work/${mode}_$corner.correlation w]
+  puts $correlation "view-based against flat timing, $mode mode, $corner corner, [parasitics_note $corner]"
+  puts $correlation "slack of the worst path through the partition's pins of each port group, and view minus"
+  puts $correlation "flat (above 0: the view is optimistic)"
+  puts $correlation [format $row_format "copy and port group" side flat_ps view_ps view-flat \
+                       "view startpoint" "view endpoint"]
+  set largest {}
+  dict for {row paths} [port_group_paths problems] {
+    foreach side {setup hold} {
+      set start ""
+      set end ""
+      if {$paths in {"no copy" "no pin"}} {
+        set view $paths
+      } elseif {[llength [dict get $paths $side]]} {
+        lassign [dict get $paths $side] slack start end
+        set view [format %.1f $slack]
+      } else {
+        set view "no path"
+      }
+      set flat_slack [expr {[dict exists $flat $row $side] ? [dict get $flat $row $side] :
+                            [dict exists $flat $row -] ? [dict get $flat $row -] : "no row"}]
+      if {[string is double -strict $view] && [string is double -strict $flat_slack]} {
+        set difference [expr {round(($view - $flat_slack) * 10) / 10.0}]
+        set key [list [dict get $level_of [lindex $row 0]] [lrange $row 1 end] $side]
+        if {![dict exists $largest $key] || $difference > [dict get $largest $key]} {
+          dict set largest $key $difference
+        }
+        set difference [format %+.1f $difference]
+      } elseif {$view eq $flat_slack} {
+        set difference none
+      } else {
+        lappend problems "$row $side: flat $flat_slack, view $view"
+        set difference mismatch
+      }
+      puts $correlation [format $row_format $row $side $flat_slack $view $difference $start $end]
+    }
+  }
+
+  # largest difference of each group over the copies
+  set entries {}
+  dict for {level groups} $port_groups {
+    set heading "$level "
+    foreach group [dict keys $groups] {
+      set pair {}
+      foreach side {setup hold} {
+        set key [list $level $group $side]
+        if {[dict exists $largest $key]} {
+          lappend pair [format %+.1f [dict get $largest $key]]
+        } else {
+          lappend pair none
+        }
+      }
+      lappend entries "$heading$group [join $pair { / }]"
+      set heading ""
+    }
+  }
+  puts "flat $mode $corner view minus flat: [join $entries {, }]"
+
+  if {[llength $problems]} {
+    puts $correlation "\n[join $problems "\n"]"
+    close $correlation
+    set more [expr {[llength $problems] > 3 ? ", and [expr {[llength $problems] - 3}] more" : ""}]
+    puts "$name: FAIL, [join [lrange $problems 0 2] {; }]$more, $work/${mode}_$corner.correlation"
+    exit 1
+  }
+  close $correlation
+  puts "$name: PASS, $work/${mode}_$corner.correlation"
+  exit 0
+}
+
 set name "flat $mode $corner"
 read_flat_design $name $corner $mode
 
