@@ -243,73 +243,11 @@ not yet applied.
 in each mode.
 
 The tables below give the worst slack of the paths through each group's pins
-in flat timing, setup and hold in ps, the worst over SS and FF in functional
-mode. The flat timing report gives each mode and corner apart.
+in flat timing, in ps, setup at SS and hold at FF, each the worst of the two
+modes. They are generated from the flat timing report of the release run,
+which gives each mode and corner apart.
 
-.. list-table:: Worst flat slack of the bank port groups in each placed context
-   :header-rows: 1
-
-   * - group
-     - ``u_bank0``
-     - ``u_bank1``
-     - ``u_bank2``
-     - ``u_bank3``
-   * - CSI write
-     - FIGURE(u_bank0 csi write setup/hold)
-     - FIGURE(u_bank1 csi write setup/hold)
-     - FIGURE(u_bank2 csi write setup/hold)
-     - FIGURE(u_bank3 csi write setup/hold)
-   * - feedback
-     - FIGURE(u_bank0 feedback setup/hold)
-     - FIGURE(u_bank1 feedback setup/hold)
-     - FIGURE(u_bank2 feedback setup/hold)
-     - FIGURE(u_bank3 feedback setup/hold)
-   * - read request
-     - FIGURE(u_bank0 read request setup/hold)
-     - FIGURE(u_bank1 read request setup/hold)
-     - FIGURE(u_bank2 read request setup/hold)
-     - FIGURE(u_bank3 read request setup/hold)
-   * - read data
-     - FIGURE(u_bank0 read data setup/hold)
-     - FIGURE(u_bank1 read data setup/hold)
-     - FIGURE(u_bank2 read data setup/hold)
-     - FIGURE(u_bank3 read data setup/hold)
-   * - derate in
-     - FIGURE(u_bank0 derate in setup/hold)
-     - FIGURE(u_bank1 derate in setup/hold)
-     - FIGURE(u_bank2 derate in setup/hold)
-     - FIGURE(u_bank3 derate in setup/hold)
-   * - metric out
-     - FIGURE(u_bank0 metric out setup/hold)
-     - FIGURE(u_bank1 metric out setup/hold)
-     - FIGURE(u_bank2 metric out setup/hold)
-     - FIGURE(u_bank3 metric out setup/hold)
-   * - control and reset
-     - FIGURE(u_bank0 control setup/hold)
-     - FIGURE(u_bank1 control setup/hold)
-     - FIGURE(u_bank2 control setup/hold)
-     - FIGURE(u_bank3 control setup/hold)
-   * - scan
-     - FIGURE(u_bank0 scan setup/hold)
-     - FIGURE(u_bank1 scan setup/hold)
-     - FIGURE(u_bank2 scan setup/hold)
-     - FIGURE(u_bank3 scan setup/hold)
-
-.. list-table:: Worst flat slack of the correlator port groups
-   :header-rows: 1
-
-   * - group
-     - ``u_corr``
-   * - control and reset
-     - FIGURE(u_corr control setup/hold)
-   * - read request
-     - FIGURE(u_corr read request setup/hold)
-   * - read data
-     - FIGURE(u_corr read data setup/hold)
-   * - derate out
-     - FIGURE(u_corr derate out setup/hold)
-   * - scan
-     - FIGURE(u_corr scan setup/hold)
+.. include:: generated/budgets.rst
 
 Hand-off views
 ==============
@@ -425,79 +363,7 @@ at SS and FF. The table gives the view's slack less the flat slack in ps,
 setup and hold, the largest over the copies. A positive figure means that the
 view is optimistic.
 
-.. list-table:: View less flat slack by port group
-   :header-rows: 1
-
-   * - partition and group
-     - func, SS
-     - func, FF
-     - shift, SS
-     - shift, FF
-   * - bank, CSI write
-     - FIGURE(view-flat bank csi write func SS)
-     - FIGURE(view-flat bank csi write func FF)
-     - FIGURE(view-flat bank csi write shift SS)
-     - FIGURE(view-flat bank csi write shift FF)
-   * - bank, feedback
-     - FIGURE(view-flat bank feedback func SS)
-     - FIGURE(view-flat bank feedback func FF)
-     - FIGURE(view-flat bank feedback shift SS)
-     - FIGURE(view-flat bank feedback shift FF)
-   * - bank, read request
-     - FIGURE(view-flat bank read request func SS)
-     - FIGURE(view-flat bank read request func FF)
-     - FIGURE(view-flat bank read request shift SS)
-     - FIGURE(view-flat bank read request shift FF)
-   * - bank, read data
-     - FIGURE(view-flat bank read data func SS)
-     - FIGURE(view-flat bank read data func FF)
-     - FIGURE(view-flat bank read data shift SS)
-     - FIGURE(view-flat bank read data shift FF)
-   * - bank, derate in
-     - FIGURE(view-flat bank derate in func SS)
-     - FIGURE(view-flat bank derate in func FF)
-     - FIGURE(view-flat bank derate in shift SS)
-     - FIGURE(view-flat bank derate in shift FF)
-   * - bank, metric out
-     - FIGURE(view-flat bank metric out func SS)
-     - FIGURE(view-flat bank metric out func FF)
-     - FIGURE(view-flat bank metric out shift SS)
-     - FIGURE(view-flat bank metric out shift FF)
-   * - bank, control and reset
-     - FIGURE(view-flat bank control func SS)
-     - FIGURE(view-flat bank control func FF)
-     - FIGURE(view-flat bank control shift SS)
-     - FIGURE(view-flat bank control shift FF)
-   * - bank, scan
-     - FIGURE(view-flat bank scan func SS)
-     - FIGURE(view-flat bank scan func FF)
-     - FIGURE(view-flat bank scan shift SS)
-     - FIGURE(view-flat bank scan shift FF)
-   * - correlator, control and reset
-     - FIGURE(view-flat corr control func SS)
-     - FIGURE(view-flat corr control func FF)
-     - FIGURE(view-flat corr control shift SS)
-     - FIGURE(view-flat corr control shift FF)
-   * - correlator, read request
-     - FIGURE(view-flat corr read request func SS)
-     - FIGURE(view-flat corr read request func FF)
-     - FIGURE(view-flat corr read request shift SS)
-     - FIGURE(view-flat corr read request shift FF)
-   * - correlator, read data
-     - FIGURE(view-flat corr read data func SS)
-     - FIGURE(view-flat corr read data func FF)
-     - FIGURE(view-flat corr read data shift SS)
-     - FIGURE(view-flat corr read data shift FF)
-   * - correlator, derate out
-     - FIGURE(view-flat corr derate out func SS)
-     - FIGURE(view-flat corr derate out func FF)
-     - FIGURE(view-flat corr derate out shift SS)
-     - FIGURE(view-flat corr derate out shift FF)
-   * - correlator, scan
-     - FIGURE(view-flat corr scan func SS)
-     - FIGURE(view-flat corr scan func FF)
-     - FIGURE(view-flat corr scan shift SS)
-     - FIGURE(view-flat corr scan shift FF)
+.. include:: generated/correlation.rst
 
 Pin order
 =========
@@ -531,7 +397,7 @@ partition's edge that faces the crossbar row. scripts/pin_order.tcl writes
 nothing when a pin lies off its edge, stands on an edge that faces no
 neighbour, or meets another pin on one layer. Its summary is below.
 
-FIGURE(pin order table)
+.. include:: generated/pin_order.rst
 
 Scan
 ====
