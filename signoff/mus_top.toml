@@ -2,6 +2,11 @@ include = "signoff/mus_top.limits.toml"
 design = "designs/mus_top.json"
 patience = 4
 
+# The partitions' Liberty views carry their own 5% of on-chip variation (10% on
+# the SRAMs), measured port by port in the session that writes each view, so
+# the top's constraints set the derate of those cells to 1.0.
+timing.depth_derates = "the partitions' timing views are measured with their own 5% OCV (10% on the SRAMs), so the top derates those cells by 1.0"
+
 [files]
 synth = "build/mus_top/synth.v"
 odb = "build/mus_top/final.odb"
@@ -58,6 +63,15 @@ from = ["axi_rst_n"]
 to = ["axi_rst_sync_n_reg", "u_reset.axi_rst_clk_sync_n_reg", "u_reset.u_axi_clk_sync.stage1_reg", "u_reset.u_axi_sync.stage1_reg"]
 modes = ["func"]
 reason = "axi_rst_n asserts asynchronously and is released through its synchronizers on clk, one for the AXI registers and one that holds the divider"
+
+# In functional mode scan_en is held low by case analysis, so no register
+# captures scan_in, and the top's constraints leave its setup unchecked there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in", "u_corr.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in functional mode, so the partitions' first chain flops never capture scan_in; the testbench fails a functional run that raises scan_en, and shift mode times scan_in at 100 MHz"
 
 [[allow]]
 what = "constant_output"
