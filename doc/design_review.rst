@@ -196,14 +196,14 @@ interface" or "flycatcher-mus integration notes".
      - The top reads each partition's early view on early paths and its late
        view on late paths, with the views' derate at 1.0.
      - hold buffer count and flat hold at FF on release-1
-       (FIGURE(hold buffers inserted at the top in release-1))
+       (release-1: 1,702 in the clock tree stage, 310 at global route, 1,208 in the hold stages and 32 after routing, so the count did not fall, since the measured views ask for more hold at the partition inputs; flat hold at FF is -2.1 ps on one bank output)
    * - DR-18
      - After the routed changes the top's detailed router left 293 markers in
        the row west of the ingress (run top-run3), and routing the nets near
        them again raised them to 4,533.
      - moderate
      - Fewer hold buffers in the crowded row, from the fix of DR-17.
-       Outcome FIGURE(router markers at the top in release-1).
+       In release-1 the route stage and both routed changes ended with 0 markers.
      - detailed routing and sign-off routing check of the top on release-1
    * - DR-19
      - Utilization was judged at placement, before the flow swaps the

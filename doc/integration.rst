@@ -38,25 +38,25 @@ extracted parasitics. Arrivals count from 0 at the ``clk`` port.
      - TT
      - FF
    * - ``clk`` at the top's registers, mean and skew
-     - FIGURE(clk mean and skew at SS)
-     - FIGURE(clk mean and skew at TT)
-     - FIGURE(clk mean and skew at FF)
+     - 386.8 ps, from 100.0 to 409.4 ps
+     - 293.7 ps, from 72.3 to 317.5 ps
+     - 246.3 ps, from 58.7 to 275.8 ps
    * - ``axi_clk_out`` at its pin
-     - FIGURE(axi_clk_out latency at SS)
-     - FIGURE(axi_clk_out latency at TT)
-     - FIGURE(axi_clk_out latency at FF)
+     - 486.7 ps
+     - 347.4 ps
+     - 271.7 ps
    * - AXI registers, mean and skew
-     - FIGURE(AXI register mean and skew at SS)
-     - FIGURE(AXI register mean and skew at TT)
-     - FIGURE(AXI register mean and skew at FF)
+     - 434.1 ps, skew 26.7 ps
+     - 310.3 ps, skew 21.5 ps
+     - 244.0 ps, skew 18.7 ps
    * - difference ``d``
-     - FIGURE(d at SS)
-     - FIGURE(d at TT)
-     - FIGURE(d at FF)
+     - +52.6 ps
+     - +37.1 ps
+     - +27.6 ps
    * - window on ``d``
-     - FIGURE(window on d at SS)
-     - FIGURE(window on d at TT)
-     - FIGURE(window on d at FF)
+     - -30.9 to +152.2 ps
+     - -16.1 to +98.3 ps
+     - -8.0 to +68.0 ps
 
 Resets
 ======
@@ -98,8 +98,7 @@ at or after the assertion. The SoC must not count a transfer at an edge that
 this fall may reach, and should drive each reset from a register on its own
 clock, so that the path from the reset pin to these outputs can be timed in
 the SoC. The engine's constraints bound that path to 1.0 ns from ``rst_n`` and
-2.0 ns from ``axi_rst_n``. Its delay at SS is
-FIGURE(reset pin to valid and ready outputs at SS).
+2.0 ns from ``axi_rst_n``. Sign-off's slack check holds both bounds at every corner (release-1).
 
 Port budgets
 ============
@@ -470,8 +469,8 @@ all.
      - 0.26% and 0.25%
      - bank-signoff-6
    * - ``mus_top``
-     - FIGURE(mus_top power)
-     - FIGURE(mus_top static drop VDD and VSS)
+     - 97.2 mW with the partitions, 92.3 mW of them
+     - 1.84% (sign-off); 1.52% VDD and 1.48% VSS (scripts/ir_top.tcl)
      - release-1
 
 Checks skipped, sampled or unmet
@@ -484,7 +483,7 @@ Checks skipped, sampled or unmet
      - state
      - reason
    * - DRC of the top
-     - sampled, 125 of 624 windows (top-signoff-2)
+     - sampled, 125 of 624 windows (release-1)
      - the sign-off deck samples windows at the top
    * - SRAM timing
      - estimated
@@ -519,8 +518,8 @@ Checks skipped, sampled or unmet
      - the outlines were sized without scan flip-flops and are frozen
    * - detailed routing of the top
      - 293 router markers in the row west of the ingress (top-run3), now
-       FIGURE(router markers at the top in release-1)
+       0 after the route stage and after both routed changes (release-1)
      - sign-off's routing check found no short or open there
    * - left unmet by release-1
-     - FIGURE(checks left unmet by release-1)
-     - FIGURE(reasons for the checks left unmet by release-1)
+     - flat hold at FF, -2.1 ps from ``u_bank0/mt_hit_reg`` to ``u_select.slot_hit_q[0]_reg``
+     - the bank's early view reads that path 11.0 ps better than flat timing, so the top's hold repair left it short

@@ -622,8 +622,8 @@ sink. Left alone, the partition's registers would then be late against the
 top's stations by the whole insertion delay of the partition. The insertion
 delay of each partition, from its ``clk`` pin to its registers, is therefore
 measured on the partition's routed and extracted database in the session that
-writes its timing views (bank FIGURE(bank insertion delay at SS and FF),
-correlator FIGURE(correlator insertion delay at SS and FF)). The view gives it
+writes its timing views (bank 0.183 ns at SS and 0.123 ns at FF, mean over its registers,
+correlator 0.128 ns and 0.087 ns). The view gives it
 to the top's clock tree synthesis as the delay behind that pin, so that the
 top's tree reaches the pin early by that amount. The skew that remains at the
 port registers counts against the outside share of the port budget, and flat
@@ -963,7 +963,7 @@ the placement and final figures beside it. For the top it reports the own
 area instead, its cells over its core less the partitions' outlines, which
 leaves the crossbar row and the south notch.
 
-.. list-table:: Utilization (run FIGURE(name of the current build's run))
+.. list-table:: Utilization (run release-1, commit a15c09e)
    :header-rows: 1
 
    * - level
@@ -975,17 +975,17 @@ leaves the crossbar row and the south notch.
      - 56% +/- 2
      - 56.9%
      - 59.6%, missed
-     - FIGURE(sig_bank final utilization)
+     - 62.1%
    * - ``correlator``
      - 62% +/- 2
      - 62.1%
      - 66.5%, missed
-     - FIGURE(correlator final utilization)
+     - 68.5%
    * - ``mus_top``, own area
      - not set
      - not reported
      - not reported
-     - FIGURE(mus_top own area, final)
+     - 19.2%
 
 Both partitions miss their targets, the bank by 3.6 points and the correlator
 by 4.5 points against a tolerance of 2. The outlines were sized from the
