@@ -433,6 +433,47 @@ cells and macros over the core.
      - 2,847 (cells), die 60,491
      - 0946788
 
+   * - release-1
+     - sig_bank
+     - ``make signoff`` at a15c09e, SIGNOFF PASS
+     - +6.2
+     - 0
+     - +5.7
+     -
+     - 0 markers after the routed changes
+     - 1,985 (cells), core 8,943
+     - a15c09e
+   * - release-1
+     - correlator
+     - ``make signoff`` at a15c09e, SIGNOFF PASS
+     - +30.0
+     - 0
+     - +7.6
+     -
+     - 0 markers
+     - 3,855 (cells), core 5,671
+     - a15c09e
+   * - release-1
+     - mus_top
+     - measured views, GDS; SIGNOFF FAIL (crossings, sdc)
+     - +10.1
+     - 0
+     - +8.6
+     - 0
+     - 0 markers after route, eco and eco_setup
+     - 2,874 (20,007 cells)
+     - a15c09e
+   * - top-signoff-3
+     - mus_top
+     - whole sign-off run on release-1's database with the listed crossing and depth derates
+     - +10.1
+     - 0
+     - +8.6
+     - 0
+     - 0 judged markers in 125 sampled windows; 0 shorts, 0 opens
+     - 2,874 (cells), die 60,491
+     - ef2ac4d
+
 Records
 =======
 
@@ -1050,6 +1091,148 @@ bank (368 ps of it at SS with the wire from the top), and the bank's slow
 view reads them about 38 ps better than flat timing (+10.3 ps and +28.2 ps
 at the top, -28.7 ps and -10.3 ps flat). They are scan shift paths timed at
 the functional period, and in shift mode they pass by more than 900 ps.
+
+Release run (release-1)
+-----------------------
+
+``make signoff`` ran at commit a15c09e in a clean checkout whose build
+folder already held the partitions' stages up to routing, which an earlier
+``make`` at 4da9e07 had built from the same inputs (``git diff 4da9e07
+a15c09e`` touches no input of those stages, and each stage is redone only
+when an input's content changes). Everything from the bank's routed change
+on, every view, the whole top and all sign-off runs and own checks were made
+by the release run. The correlator and the bank gave exactly the figures of
+corr-signoff-3 and bank-signoff-6::
+
+  SIGNOFF PASS correlator: 26 passed
+  SIGNOFF PASS sig_bank: 27 passed
+
+Every partition view was measured in full (bank 1,760 input checks and 618
+output tables, correlator 1,204 and 90, none kept nominal). On these views
+the top placed at +62.9 ps, routed in 7 iterations to no marker (27 minutes
+at 12 threads), and both routed changes also ended with no marker (1,681 to
+0 in 5 iterations after the hold change, 2,389 to 0 in 7 after the setup
+change), against 609 and 293 in top-run3. The west end of the row is in
+runs/mus_top_west_row_grt.png and runs/mus_top_west_row_final.png.
+
+The hold buffers did not fall. The top inserted 1,702 in the clock tree
+stage, 310 at global route, 1,208 in the hold stages and 32 after routing
+(top-run3: 1,665 in the clock tree stage and 1,072 at the fast corner). The
+measured views ask for more hold at the partition inputs than the nominal
+ones did, since their checks now carry the partitions' own variation, and
+most of the buffers serve scan links and input ports of the top itself::
+
+  [INFO RSZ-0046] Found 1619 endpoints with hold violations.
+  0 | ... | -93.071 | -27105.518 | u_ingress.entry_parameter[8]_reg/SI
+
+The top's sign-off run failed two checks, both on this round's constraints::
+
+  FAIL  crossings  fail unlisted/func: 52 crossings with no [[crossing]] entry:
+                   scan_in[67] (asynchronous) to u_corr.scan_in[11] (clk)
+  FAIL  sdc        fail derate/func: correlator -early, correlator -late,
+                   sig_bank -early and 1 more: under 5%
+
+The setup exception makes ``scan_in`` an untimed input in functional mode,
+and the partition views take a derate of 1.0 because they carry their own
+variation. Commit ef2ac4d lists the first as a static crossing with its
+reason and the second as depth derates with theirs, and changes no input of
+the build. The whole sign-off run on the same database (top-signoff-3, recorded in
+runs/signoff.csv) ends in ``SIGNOFF PASS mus_top: 28 passed``, with setup
++10.1 ps and hold +8.6 ps on the views and DRC clean in its 125 sampled
+windows.
+
+Own checks on release-1 (scripts/own_checks.sh): four-state simulation of
+the RTL and of the final netlists, read latency (8 cycles at every bank),
+scan shift (68 chains), the top's IR drop (1.52% VDD, 1.48% VSS), the clock
+report and the log accuracy pass. The clock report puts ``axi_clk_out``
++52.6 ps from the AXI registers at SS, inside the window of -30.9 to
++152.2 ps that the AXI ports' slack leaves (+37.1 ps at TT, +27.6 ps at FF).
+Two fail::
+
+  levels FAIL: sig_bank utilization 59.6% at scan; correlator utilization 66.5% at scan
+  flat func fast: FAIL, setup 283.5 ps, hold -2.1 ps
+  flat func fast worst setup res_ready to u_ingress.ready_q_reg/D,
+    worst hold u_bank0/mt_hit_reg/QN to u_select.slot_hit_q[0]_reg/D
+
+Flat setup now passes in both modes at SS and FF (worst +6.2 ps inside the
+banks), and the path from ``scan_in[52]`` is no longer timed for setup in
+functional mode. Flat hold misses by 2.1 ps at FF on one bank output, where
+the bank's early view reads the path 11.0 ps better than flat timing (22.4
+ps at SS), so the top's hold repair, which works on the views, left it short.
+The excerpt of the flat timing report is runs/flat_timing_excerpt.txt.
+
+.. list-table:: Top before and after the measured views
+   :header-rows: 1
+
+   * - figure
+     - top-run3, top-signoff-2
+     - release-1
+   * - flat setup, SS functional
+     - -28.7 ps (``scan_in[52]`` into bank 3)
+     - +6.2 ps
+   * - flat hold, FF and SS
+     - +4.5 ps, +18.6 ps
+     - -2.1 ps, +24.7 ps
+   * - router markers after the routed changes
+     - 293
+     - 0
+   * - hold buffers, tree stage and fast corner
+     - 1,665 and 1,072
+     - 1,702 and 1,208
+   * - ``axi_clk_out`` against the AXI registers, SS, TT, FF
+     - +34.0, +21.1, +13.2 ps
+     - +52.6, +37.1, +27.6 ps (all inside their windows)
+   * - cells, power
+     - 19,794, 97.2 mW
+     - 20,007, 97.2 mW
+
+``make handoff`` on release-1's build then wrote every view of every level
+(GDS, LEF, the late and early Liberty views at SS, TT and FF, netlist, SPEF
+of each corner, the SDC of each mode), the pin order of the five outer edges
+and the flat timing report into build/handoff, and found none missing or
+empty.
+
+The integration notes' tables of port-group slack and view-to-flat difference
+are generated from this run by scripts/handoff_tables.py, which was seen to
+refuse a report folder that holds only the slow corner's tables::
+
+  handoff tables FAIL: build/checks/tables_fault/func_fast.budgets is missing
+
+
+Measured partition views (views-2)
+----------------------------------
+
+A view written by ``write_timing_model`` was compared with the level's own
+timing in the session that wrote it (correlator, clock-tree database, FF).
+The model ignores every timing derate: views written with the late derate at
+1.05, at 1.3 and at 0.95 came out identical. Its clock-to-output tables also
+stand about 30 ps above the level's own nominal arrival at every load, for
+example ``rq_valid`` rising at 10 fF::
+
+  write_timing_model table at 10 fF       227.4 ps
+  own timing, derates 1.0                 199.5 ps
+  own timing, late (1.05)                 209.5 ps
+  own timing, early (0.95)                180.3 ps
+
+So the setup checks of a view lacked the level's 5% of OCV on its own data
+and clock paths, and its clock-to-output was late by about 30 ps. This is the
+cause of the 38 ps by which the bank's slow view read the path from
+``scan_in[52]`` better than flat timing (top-run3). The same offset made the
+early arrival look like 0.78 to 0.94 of the view, which the blanket early
+derate of 0.75 then covered with 2,737 hold buffers.
+
+Each view is now measured again port by port in its own session
+(flow/lib/views.tcl): every input's setup check with the input at 100 ps of
+slew, every input's hold check with the constraints' drive, and every
+output's late and early arrival at the constraints' 10 fF, all with the
+level's OCV and no uncertainty. The late and early views share the input
+checks. On the correlator's routed database every arc was measured (1,204
+input checks and 90 output tables at each corner, none kept nominal), and
+``ctl_start``'s hold check at FF went from 42.3 ps to 51.8 ps and its setup
+check from -19.6 ps to -10.4 ps. OpenSTA and OpenROAD were seen to take the
+early view for min paths and the late view for max paths when they are read
+with ``-min`` and ``-max`` (``u_corr/rq_valid`` rising, propagated clock, FF:
+147.6 ps early, 175.8 ps late).
 
 Surviving mutants
 -----------------

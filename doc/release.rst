@@ -1,0 +1,77 @@
+==========================
+flycatcher-mus release 1.0
+==========================
+
+Release 1.0 is the engine as built by the release run, release-1: ``make
+signoff`` at commit a15c09e, followed by ``make handoff`` on its build. The
+tag ``v1.0`` marks that commit. The release is not signed off, because two of
+the project's own checks fail (see Open items).
+
+Contents
+========
+
+``make handoff`` delivers, under ``build/handoff``, for ``mus_top``,
+``sig_bank`` and ``correlator``: the GDS, the LEF abstract, a late and an
+early Liberty view at SS, TT and FF, the final netlist, SPEF for each corner
+and the SDC of each mode; the pin order of every outer edge; and the flat
+timing report. "flycatcher-mus integration notes" describes each view and
+what it is valid for.
+
+Figures
+=======
+
+.. list-table:: Release figures (release-1)
+   :header-rows: 1
+
+   * - figure
+     - ``sig_bank``
+     - ``correlator``
+     - ``mus_top``
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS (top-signoff-3, with the listed cases of ef2ac4d)
+   * - setup and hold slack, sign-off
+     - +6.2 ps, +5.7 ps
+     - +30.0 ps, +7.6 ps
+     - +10.1 / +8.6 ps, on the partitions' views
+   * - flat timing across both levels
+     - in the top's figure
+     - in the top's figure
+     - setup +6.2 ps, hold -2.1 ps at FF
+   * - power, workload
+     - 19.55 mW
+     - 14.1 mW
+     - 97.2 mW in all
+   * - static IR drop
+     - 0.26% VDD, 0.25% VSS
+     - 0.15%
+     - 1.84% (sign-off)
+   * - router markers
+     - 0
+     - 0
+     - 0
+   * - utilization at the scan stage
+     - 59.6% (target 56%)
+     - 66.5% (target 62%)
+     - own area 19.2%
+
+The read latency is 8 cycles at each of the four banks on the final
+netlists, and a pass over 128 users, 8 subbands and 8 layers takes 16,987
+cycles.
+
+Open items
+==========
+
+- Flat hold at FF is -2.1 ps from ``u_bank0/mt_hit_reg`` to
+  ``u_select.slot_hit_q[0]_reg``. The bank's early view reads the path
+  11.0 ps better than flat timing.
+- Utilization at the scan stage misses its targets in both partitions,
+  because the frozen outlines were sized without scan flip-flops.
+- The top's sign-off configuration in the release run lacked two listed
+  cases, the static crossing from ``scan_in`` in functional mode and the
+  partition views' derate of 1.0. Commit ef2ac4d adds them and changes no
+  build input; the top's sign-off run on the release database with them is
+  top-signoff-3.
+- The partitions' constraints still time ``scan_in`` for setup in functional
+  mode, and every partition port has a minimum budget of 0.
