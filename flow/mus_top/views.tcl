@@ -12,7 +12,7 @@ if {$corner eq "abstract"} {
   read_partition_views $corner
   set_dont_use $dont_use
   set clock_tree_built 1
-  read_sdc flow/$level/$level.sdc
+  read_view_sdc flow/$level/$level.sdc
   extract_routed
   write_spef build/$level/final_$corner.spef
   report_top_latency build/$level/reports/final_$corner.latency
