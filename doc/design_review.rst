@@ -7,7 +7,7 @@ work began, by working concrete cases through it. The table keeps every fault
 that was shown with its failing case. DR-01 to DR-10 are the findings of that
 review, and DR-11 to DR-15 are cases found later that also held for the plan.
 DR-16 to DR-22 were found when the implementation was reviewed against its
-runs. Each fix stands in "flycatcher-mus specification", "flycatcher-mus
+runs, and DR-23 when its flat timing was traced. Each fix stands in "flycatcher-mus specification", "flycatcher-mus
 interface" or "flycatcher-mus integration notes".
 
 .. list-table:: Review findings
@@ -243,3 +243,24 @@ interface" or "flycatcher-mus integration notes".
        misses in signoff/pending.
      - the own checks' verdict in ``make signoff`` (scripts/own_checks.sh) on
        release-1
+   * - DR-23
+     - Flat hold at FF missed by 2.1 ps from ``u_bank0/mt_hit_reg`` to
+       ``u_select.slot_hit_q[0]_reg``, where the bank's early view read the
+       path 11.0 ps better (release-1). The view's clock-to-output tables
+       are indexed by the whole net's capacitance, the pin's own 5.6 fF
+       inside the bank included, but the measured arrival at 10 fF on the
+       port had been set into them at 10 fF, not 15.6 fF. The same session
+       also measured every input check at the slew of the constraints'
+       driving cell, about 19 ps, since a driving cell overrides
+       ``set_input_transition``; the top's drivers reach 240 ps at SS, and
+       ``u_bank1/rq_valid`` read its setup 79.0 ps optimistic there.
+     - serious
+     - The clock-to-output arrival is set into the table at 10 fF plus the
+       pin's capacitance. Input checks are tables of the input's transition,
+       measured without driving cells at 5 to 400 ps, and the clock port is
+       measured at 15 ps on early and 65 ps on late clock paths, the range
+       at which the top's tree reaches the copies.
+     - the view-to-flat comparison (views-3 on release-1's database:
+       metric-out hold at FF from +11.0 to -1.8 ps, the largest functional
+       setup difference at SS from +79.0 to +15.5 ps), flat timing on
+       release-2, the fault tests/faults/views_output_pin_capacitance.py

@@ -305,7 +305,10 @@ OpenSTA's ``write_timing_model`` ignores the timing derates and adds about
 measured again port by port, in the session that writes it, with one corner
 loaded and the level routed and extracted. The measurement uses the level's
 own on-chip variation (5%, and 10% on the SRAMs) and no clock uncertainty,
-since the top adds its own.
+since the top adds its own. The session reads the level's constraints
+without their driving cells: the clock port's would be counted into every
+arc, and a data input's driving cell sets the input's slew whatever
+``set_input_transition`` asks for.
 
 .. list-table:: What each view is measured with
    :header-rows: 1
@@ -315,22 +318,34 @@ since the top adds its own.
      - late view
      - early view
    * - input setup check
-     - input slew of 100 ps
-     - measured
-     - measured, the same
+     - input slew of 5, 20, 50, 100, 200 and 400 ps; clock port at 15 ps
+     - table of the input's transition
+     - the same table
    * - input hold check
-     - the constraints' drive, ``BUFx2_ASAP7_75t_R``
-     - measured
-     - measured, the same
+     - input slew of 5, 20, 50, 100, 200 and 400 ps; clock port at 65 ps
+     - table of the input's transition
+     - the same table
    * - clock to output
-     - the constraints' load of 10 fF
+     - the constraints' load of 10 fF; clock port at 65 ps (late) or
+       15 ps (early)
      - late arrival
      - early arrival
 
-A clock-to-output table is scaled and shifted to the measured arrival at
-10 fF, and each entry takes the later of the two in the late view and the
-earlier in the early view. Away from 100 ps of input slew and 10 fF of load
-the views are an approximation, and flat timing is the judge.
+The top's tree reaches the five copies' clock pins at 16 to 64 ps of
+transition over the three corners (release-1), so the clock port is
+measured at 15 ps on early clock paths and 65 ps on late ones, and each view
+holds over that range. The top keeps its tree within it.
+
+The tables of a clock-to-output arc are indexed by the whole net's
+capacitance, the pin's own capacitance (its net inside the level) included,
+and the top's timer adds that capacitance to the load it sees. The measured
+arrival therefore stands at 10 fF plus the pin's capacitance, and the table
+is scaled and shifted to it there: each entry takes the later of the two in
+the late view and the earlier in the early view. Read at 10 fF alone, a pin
+with 5.6 fF inside (``sig_bank``'s ``mt_hit``) had its early arrival 12.8 ps
+late at FF, and the top read its hold 11.0 ps optimistic (release-1). Away
+from 10 fF of load and outside the slew tables the views are an
+approximation, and flat timing is the judge.
 
 The top reads each partition's late view for late paths and its early view
 for early paths (``read_liberty -max`` and ``-min``) and sets the derate of
