@@ -69,9 +69,52 @@ proc run_session {script log variables} {
   return [list $status $text]
 }
 
+# The top's port budgets count from the clock arrival at a reference
+# register, the one nearest the mean arrival over the top's registers
+# (at_mean_arrival). In the top's own session, where the partitions are
+# blocks, that mean is over the top's registers alone; read flat, it would be
+# over every register of both levels, and chose a register inside bank 1
+# whose clock arrives 8.3 ps before the top's reference at FF (run
+# release-2). So the flat and view sessions read the top's constraints of
+# the mode and corner as the top's own session writes them
+# (scripts/write_mode_sdc.tcl), with its reference registers fixed.
+# write_top_constraints WORK MODE CORNER: PASS and the file, or FAIL and a
+# line that says why.
+proc write_top_constraints {work mode corner} {
+  set sdc $work/mus_top_${mode}_$corner.sdc
+  set log $work/mus_top_${mode}_${corner}_sdc.log
+  file delete $sdc
+  set status [catch {exec timeout 1800 env LEVEL=mus_top MODE=$mode CORNER=$corner OUT=$sdc NUM_CORES=4 \
+                       openroad -exit -no_init -no_splash scripts/write_mode_sdc.tcl > $log 2>@1}]
+  if {$status || ![file exists $sdc] || [file size $sdc] == 0} {
+    return [list FAIL "flat $mode $corner: FAIL, the top's constraints were not written (see $log)"]
+  }
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  if {![regexp -- {-reference_pin} $text]} {
+    return [list FAIL "flat $mode $corner: FAIL, $sdc names no reference register"]
+  }
+  return [list PASS $sdc]
+}
+
+# The top's constraints for flat timing: as written by write_top_constraints,
+# or without parasitics (ideal clocks, no reference register) the top's own
+# file. A session with parasitics that is given no written file stops.
+proc top_constraints {} {
+  if {$::no_spef} {
+    return flow/mus_top/mus_top.sdc
+  }
+  if {![info exists ::env(TOP_SDC)]} {
+    puts "flat: FAIL, no written constraints of the top were given (TOP_SDC)"
+    exit 1
+  }
+  return $::env(TOP_SDC)
+}
+
 # Both levels flat at one corner, with the top's constraints in one mode. A
 # missing file stops the session with a FAIL line under its name.
-proc read_flat_design {name corner mode} {
+proc read_flat_design {name corner mode {sdc flow/mus_top/mus_top.sdc}} {
   foreach lib [concat [corner_libs [dict get $::library_corner $corner]] $::sram_libs] {
     read_liberty $lib
   }
@@ -108,7 +151,7 @@ proc read_flat_design {name corner mode} {
   # view only, so they take the banks' wider derate here as well.
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built [expr {!$::no_spef}]
-  read_sdc flow/mus_top/mus_top.sdc
+  read_sdc $sdc
   set srams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
   set_timing_derate -early -cell_delay 0.90 $srams
   set_timing_derate -late -cell_delay 1.10 $srams
@@ -138,7 +181,7 @@ proc view {level corner side} {
 # one for late paths and the early one for early paths, and the top's
 # constraints in one mode. A missing file stops the session with a FAIL line
 # under its name.
-proc read_view_design {name corner mode} {
+proc read_view_design {name corner mode {sdc flow/mus_top/mus_top.sdc}} {
   set files [list [netlist mus_top]]
   foreach level [dict keys $::copies] {
     lappend files [view $level $corner late] [view $level $corner early]
@@ -184,7 +227,16 @@ proc read_view_design {name corner mode} {
   }
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built [expr {!$::no_spef}]
-  read_sdc flow/mus_top/mus_top.sdc
+  read_sdc $sdc
+  # The views carry their own variation, so the top's constraints set their
+  # derate to 1.0; write_sdc does not write a derate of library cells.
+  set views [get_lib_cells -quiet {sig_bank_*/sig_bank correlator_*/correlator}]
+  if {[llength $views] != 4} {
+    puts "$name: FAIL, [llength $views] partition view cells found for their derate, not 4"
+    exit 1
+  }
+  set_timing_derate -early -cell_delay 1.0 $views
+  set_timing_derate -late -cell_delay 1.0 $views
 }
 
 # worst_path SIDE ARGS: slack, startpoint and endpoint of the worst path that

@@ -14,7 +14,18 @@ if {![info exists ::env(MODE)]} {
     foreach mode {func shift} {
       set log $work/${mode}_$corner.log
       file delete $work/${mode}_$corner.crossings $work/${mode}_$corner.budgets
-      lassign [run_session [info script] $log [list MODE=$mode CORNER=$corner]] status text
+      set variables [list MODE=$mode CORNER=$corner]
+      if {!$no_spef} {
+        lassign [write_top_constraints $work $mode $corner] sdc_status sdc_line
+        if {$sdc_status ne "PASS"} {
+          puts $sdc_line
+          lappend verdicts $sdc_line
+          incr failed
+          continue
+        }
+        lappend variables TOP_SDC=$sdc_line
+      }
+      lassign [run_session [info script] $log $variables] status text
       if {[regexp -line "^flat $mode $corner: (PASS|FAIL), setup (\\S+) ps, hold (\\S+) ps" $text \
              line verdict setup hold]} {
         lappend results "$mode $corner setup $setup ps hold $hold ps"
@@ -37,7 +48,7 @@ if {![info exists ::env(MODE)]} {
 
       set view_log $work/${mode}_${corner}_views.log
       file delete $work/${mode}_$corner.correlation
-      lassign [run_session [info script] $view_log [list MODE=$mode CORNER=$corner VIEWS=1]] view_status view_text
+      lassign [run_session [info script] $view_log [concat $variables VIEWS=1]] view_status view_text
       if {![regexp -line "^flat $mode $corner correlation: (PASS|FAIL).*$" $view_text correlation correlation_verdict]} {
         set correlation "flat $mode $corner correlation: FAIL, no result (see $view_log)"
         set correlation_verdict FAIL
@@ -133,7 +144,7 @@ set corner $::env(CORNER)
 # and sets its slack at the partition pins against the flat session's table.
 if {[string is true -strict [setting VIEWS 0]]} {
   set name "flat $mode $corner correlation"
-  read_view_design $name $corner $mode
+  read_view_design $name $corner $mode [top_constraints]
   set problems {}
 
   # flat slack by copy, group and side
@@ -231,7 +242,7 @@ if {[string is true -strict [setting VIEWS 0]]} {
 }
 
 set name "flat $mode $corner"
-read_flat_design $name $corner $mode
+read_flat_design $name $corner $mode [top_constraints]
 
 # slack and the worst paths
 set report $work/${mode}_$corner.rpt

@@ -14,9 +14,14 @@ read_db build/$level/final.odb
 if {[llength [partitions_of $level]]} {
   read_partition_views $corner
 }
+# The parasitics come first: the reference register is the one nearest the
+# mean clock arrival when the constraints are read, and without them that
+# arrival is the unrouted one (in shift mode at FF the top's reference moved
+# from u_reset.axi_clk_stage_q_reg, 217.1 ps, to
+# u_reset.axi_rst_clk_sync_n_reg, release-2's top in run views-3).
 set clock_tree_built 1
 set SIGNOFF_MODE $mode
-read_sdc flow/$level/$level.sdc
 read_spef build/$level/final_$corner.spef
+read_sdc flow/$level/$level.sdc
 write_sdc -no_timestamp $out
 puts "$level $mode: [llength [all_inputs]] inputs, [llength [all_clocks]] clocks, written to $out"
