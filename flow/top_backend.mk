@@ -39,7 +39,13 @@ build/mus_top/eco_setup.odb: $(call hash,build/mus_top/eco.odb flow/mus_top/eco_
 	$(call run_openroad,mus_top,flow/mus_top/eco_setup_extract.tcl,eco_setup_extract,NUM_CORES=$(TOP_THREADS))
 	$(call run_top,eco_setup,eco_setup)
 
-build/mus_top/final.odb: $(call hash,build/mus_top/eco_setup.odb flow/mus_top/finish.tcl $(TOP_LIB))
+# hold from the ports in shift mode, against the hand-off constraints' reference register
+build/mus_top/eco_ports.odb: $(call hash,build/mus_top/eco_setup.odb flow/mus_top/eco_ports_extract.tcl \
+  flow/mus_top/eco_ports.tcl flow/lib/eco_neighbours.tcl flow/lib/eco.tcl $(TOP_LIB) $(TOP_VIEWS))
+	$(call run_openroad,mus_top,flow/mus_top/eco_ports_extract.tcl,eco_ports_extract,NUM_CORES=$(TOP_THREADS))
+	$(call run_top,eco_ports,eco_ports)
+
+build/mus_top/final.odb: $(call hash,build/mus_top/eco_ports.odb flow/mus_top/finish.tcl $(TOP_LIB))
 	$(call run_top,finish,finish)
 
 build/mus_top/final.def build/mus_top/final.v build/mus_top/final.sdc: build/mus_top/final.odb ;
@@ -78,13 +84,14 @@ build/mus_top/reports/final.png: $(call hash,build/mus_top/final.odb flow/image.
 	$(call run_openroad,mus_top,-gui flow/image.tcl,image_final,QT_QPA_PLATFORM=offscreen STAGE=final)
 	mv build/mus_top/final.png $@
 
-.PHONY: scan-mus_top cts-mus_top grt-mus_top route-mus_top eco-mus_top eco_setup-mus_top final-mus_top gds-mus_top views-mus_top
+.PHONY: scan-mus_top cts-mus_top grt-mus_top route-mus_top eco-mus_top eco_setup-mus_top eco_ports-mus_top final-mus_top gds-mus_top views-mus_top
 scan-mus_top: build/mus_top/scan.odb
 cts-mus_top: build/mus_top/cts.odb
 grt-mus_top: build/mus_top/grt.odb
 route-mus_top: build/mus_top/route.odb
 eco-mus_top: build/mus_top/eco.odb
 eco_setup-mus_top: build/mus_top/eco_setup.odb
+eco_ports-mus_top: build/mus_top/eco_ports.odb
 final-mus_top: build/mus_top/final.odb
 gds-mus_top: build/mus_top/final.gds
 views-mus_top: build/mus_top/mus_top.lef build/mus_top/mus_top_slow.lib build/mus_top/mus_top_typical.lib \

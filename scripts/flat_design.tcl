@@ -75,7 +75,7 @@ proc run_session {script log variables} {
 # blocks, that mean is over the top's registers alone; read flat, it would be
 # over every register of both levels, and chose a register inside bank 1
 # whose clock arrives 8.3 ps before the top's reference at FF (run
-# release-2). So the flat and view sessions read the top's constraints of
+# top-run4). So the flat and view sessions read the top's constraints of
 # the mode and corner as the top's own session writes them
 # (scripts/write_mode_sdc.tcl), with its reference registers fixed.
 # write_top_constraints WORK MODE CORNER: PASS and the file, or FAIL and a

@@ -18,7 +18,7 @@ if {[llength [partitions_of $level]]} {
 # mean clock arrival when the constraints are read, and without them that
 # arrival is the unrouted one (in shift mode at FF the top's reference moved
 # from u_reset.axi_clk_stage_q_reg, 217.1 ps, to
-# u_reset.axi_rst_clk_sync_n_reg, release-2's top in run views-3).
+# u_reset.axi_rst_clk_sync_n_reg, run top-run4).
 set clock_tree_built 1
 set SIGNOFF_MODE $mode
 read_spef build/$level/final_$corner.spef

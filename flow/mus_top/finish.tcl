@@ -1,7 +1,7 @@
 source flow/mus_top/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/eco.tcl
-open_top_stage eco_setup 1
+open_top_stage eco_ports 1
 
 # A grid via whose M6 enclosure ends flush with one side of the M6 strap
 # that holds it, and not with the opposite side, leaves a vertex inside the

@@ -13,8 +13,9 @@ if {$corner eq "abstract"} {
   set_dont_use $dont_use
   set clock_tree_built 1
   read_view_sdc flow/$level/$level.sdc
-  extract_routed
-  write_spef build/$level/final_$corner.spef
+  # each corner's session extracts into a file of its own: the three run side
+  # by side, and a shared file was overwritten while another session read it
+  extract_routed build/$level/final_$corner.spef
   report_top_latency build/$level/reports/final_$corner.latency
   file mkdir build/$level/views
   set nominal build/$level/views/${level}_${corner}_nominal.lib
