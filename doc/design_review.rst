@@ -7,7 +7,7 @@ work began, by working concrete cases through it. The table keeps every fault
 that was shown with its failing case. DR-01 to DR-10 are the findings of that
 review, and DR-11 to DR-15 are cases found later that also held for the plan.
 DR-16 to DR-22 were found when the implementation was reviewed against its
-runs, and DR-23 when its flat timing was traced. Each fix stands in "flycatcher-mus specification", "flycatcher-mus
+runs, and DR-23 and DR-24 when its flat timing was traced. Each fix stands in "flycatcher-mus specification", "flycatcher-mus
 interface" or "flycatcher-mus integration notes".
 
 .. list-table:: Review findings
@@ -214,7 +214,8 @@ interface" or "flycatcher-mus integration notes".
      - Utilization is the placement density of the netlist as built, judged
        on the legalized scan stage with the placement and final figures
        beside it. The resulting miss stands, because the outlines are frozen.
-     - scripts/check_levels.tcl on release-1
+     - scripts/check_levels.tcl on release-1 and release-2; three attempts
+       to lower the cell area from synthesis (util-2 to util-4) missed
    * - DR-20
      - The clock report held ``axi_clk_out`` to within 30 ps of the AXI
        registers' mean clock arrival, a tolerance that no budget derived. It
@@ -264,3 +265,22 @@ interface" or "flycatcher-mus integration notes".
        metric-out hold at FF from +11.0 to -1.8 ps, the largest functional
        setup difference at SS from +79.0 to +15.5 ps), flat timing on
        release-2, the fault tests/faults/views_output_pin_capacitance.py
+   * - DR-24
+     - The path from ``scan_in[8]`` to ``u_select.pair_metric_q[4]_reg/SI``
+       missed hold at FF in shift mode by 6.4 ps against the top's hand-off
+       constraints (top-run4), while the top's hold stages read it at
+       +23.0 ps. The port budgets count from the register nearest the mean
+       clock arrival, chosen in each session when the constraints are read:
+       the hold stages read them before the parasitics and chose a register
+       at 241.7 ps, the hand-off session one at 211 ps. Flat timing read the
+       top's own constraints flat, where the mean covers the partitions'
+       registers too, and chose a register inside bank 1.
+     - serious
+     - The reference register is defined in the specification (the level's
+       own registers, the routed and extracted tree, each mode and corner).
+       The hand-off constraints read the parasitics first; flat timing reads
+       the hand-off constraints of each mode and corner; a routed change
+       (``eco_ports``) repairs hold in shift mode at FF against them.
+     - flat timing on top-run5 and release-2 (shift FF hold +7.2 ps in
+       top-run5), the guards of flat timing seen to fail without written
+       constraints

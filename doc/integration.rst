@@ -287,7 +287,8 @@ checks of the SoC. Corners are SS (0.63 V, 100 C), TT and FF, named ``slow``,
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - constraints of one mode, written by scripts/write_mode_sdc.tcl, with
        the port budgets referenced to the register clock pin nearest the
-       mean clock arrival
+       mean clock arrival of the level's own registers, chosen on the
+       extracted clock tree of that mode and corner
      - timing the level alone in that mode
 
 The flat timing report is written by the project's own checks at the end of
@@ -334,7 +335,8 @@ arc, and a data input's driving cell sets the input's slew whatever
 The top's tree reaches the five copies' clock pins at 16 to 64 ps of
 transition over the three corners (release-1), so the clock port is
 measured at 15 ps on early clock paths and 65 ps on late ones, and each view
-holds over that range. The top keeps its tree within it.
+holds over that range. A top that reaches a copy's clock pin outside that
+range leaves the views, and flat timing is then the judge.
 
 The tables of a clock-to-output arc are indexed by the whole net's
 capacitance, the pin's own capacitance (its net inside the level) included,

@@ -1044,6 +1044,17 @@ the other side already meets (for example a hold chain of 368 ps on a bank
 scan input, run top-run3). Budgets from the top's real minimum arrival are
 not yet applied.
 
+The mean clock arrival is that of the level's own registers, with the
+partitions counted as blocks, and a budget counts from the register whose
+clock arrival lies nearest that mean (``at_mean_arrival``), chosen on the
+routed and extracted clock tree, in each mode and at each corner. The mean
+moves with the mode: in shift mode the AXI registers are clocked by ``clk``
+too, and the top's reference register at FF lies about 15 ps earlier than in
+functional mode (run top-run4). Flat timing uses the reference register
+of the hand-off constraints of each mode and corner, and so does the top's
+last hold repair, in shift mode at FF
+("flycatcher-mus integration notes", section Hand-off views).
+
 The top is implemented against the partitions' timing views, the late view on
 late paths and the early view on early ones, each with the partition's own
 on-chip variation ("flycatcher-mus integration notes", section Timing
