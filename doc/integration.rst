@@ -28,7 +28,7 @@ mean clock arrival at the AXI registers moves slack between the AXI ports'
 setup and hold. The window within which ``d`` may lie at each corner is
 derived in "flycatcher-mus specification", section Forwarded AXI clock. The
 figures below come from scripts/clock_report.tcl on the final netlists with
-extracted parasitics. Arrivals count from 0 at the ``clk`` port.
+extracted parasitics (release-2). Arrivals count from 0 at the ``clk`` port.
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -38,25 +38,25 @@ extracted parasitics. Arrivals count from 0 at the ``clk`` port.
      - TT
      - FF
    * - ``clk`` at the top's registers, mean and skew
-     - 386.8 ps, from 100.0 to 409.4 ps
-     - 293.7 ps, from 72.3 to 317.5 ps
-     - 246.3 ps, from 58.7 to 275.8 ps
+     - 389.6 ps, from 100.8 to 420.8 ps
+     - 295.3 ps, from 73.3 to 333.0 ps
+     - 247.2 ps, from 59.7 to 289.7 ps
    * - ``axi_clk_out`` at its pin
-     - 486.7 ps
-     - 347.4 ps
-     - 271.7 ps
+     - 499.2 ps
+     - 355.2 ps
+     - 276.0 ps
    * - AXI registers, mean and skew
-     - 434.1 ps, skew 26.7 ps
-     - 310.3 ps, skew 21.5 ps
-     - 244.0 ps, skew 18.7 ps
+     - 461.9 ps, skew 11.9 ps
+     - 329.7 ps, skew 11.6 ps
+     - 258.0 ps, skew 12.1 ps
    * - difference ``d``
-     - +52.6 ps
-     - +37.1 ps
-     - +27.6 ps
+     - +37.3 ps
+     - +25.6 ps
+     - +18.0 ps
    * - window on ``d``
-     - -30.9 to +152.2 ps
-     - -16.1 to +98.3 ps
-     - -8.0 to +68.0 ps
+     - -36.1 to +143.8 ps
+     - -22.3 to +92.1 ps
+     - -13.2 to +62.1 ps
 
 Resets
 ======
@@ -486,9 +486,9 @@ all.
      - 0.26% and 0.25%
      - bank-signoff-6
    * - ``mus_top``
-     - 97.2 mW with the partitions, 92.3 mW of them
-     - 1.84% (sign-off); 1.52% VDD and 1.48% VSS (scripts/ir_top.tcl)
-     - release-1
+     - 97.1 mW with the partitions, 92.3 mW of them
+     - 1.84% (sign-off); 1.53% VDD and 1.48% VSS (scripts/ir_top.tcl)
+     - release-2
 
 Checks skipped, sampled or unmet
 ================================
@@ -500,7 +500,7 @@ Checks skipped, sampled or unmet
      - state
      - reason
    * - DRC of the top
-     - sampled, 125 of 624 windows (release-1)
+     - sampled, 125 of 624 windows (release-2)
      - the sign-off deck samples windows at the top
    * - SRAM timing
      - estimated
@@ -535,8 +535,9 @@ Checks skipped, sampled or unmet
      - the outlines were sized without scan flip-flops and are frozen
    * - detailed routing of the top
      - 293 router markers in the row west of the ingress (top-run3), now
-       0 after the route stage and after both routed changes (release-1)
+       0 after the route stage and after every routed change (release-2)
      - sign-off's routing check found no short or open there
-   * - left unmet by release-1
-     - flat hold at FF, -2.1 ps from ``u_bank0/mt_hit_reg`` to ``u_select.slot_hit_q[0]_reg``
-     - the bank's early view reads that path 11.0 ps better than flat timing, so the top's hold repair left it short
+   * - clock transition at the partitions' clock pins
+     - up to 69.4 ps at bank 1 at SS (top-run5), above the 65 ps at which
+       the views are measured
+     - flat timing judges that copy, and passes (release-2)

@@ -1,6 +1,87 @@
-==========================
-flycatcher-mus release 1.0
-==========================
+=======================
+flycatcher-mus releases
+=======================
+
+Release 1.1
+===========
+
+Release 1.1 is the engine as built by the release run, release-2: ``make
+signoff`` at commit 62adfda, followed by ``make handoff`` on its build. The
+tag ``v1.1`` marks that commit. Its build folder started empty at bec2e72,
+and the run moved to 62adfda, which changes none of the partitions' inputs,
+before any top stage after synthesis was built ("Runs", section
+Release run (release-2)). Every level ends in SIGNOFF PASS and every own
+check passes but one: utilization misses its target in both partitions.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+- Partition views: the clock-to-output tables are set at the constraints'
+  load plus the pin's own capacitance, the input checks are tables of input
+  slew measured without driving cells, and the clock port is measured at 15
+  and 65 ps. The early views no longer read any hold through a partition
+  pin more than 4.7 ps better than flat timing.
+- Port budgets count from the reference register of the level's own
+  registers on the extracted tree; the hand-off constraints choose it with
+  the parasitics read, and flat timing reads them.
+- The top repairs hold from its ports in shift mode against that register
+  in a routed change (``eco_ports``), and each view session of the top
+  extracts into a file of its own.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release figures (release-2)
+   :header-rows: 1
+
+   * - figure
+     - ``sig_bank``
+     - ``correlator``
+     - ``mus_top``
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup and hold slack, sign-off
+     - +6.2 ps, +5.7 ps
+     - +30.0 ps, +7.6 ps
+     - +16.9 / +5.9 ps, on the partitions' views
+   * - flat timing across both levels
+     - in the top's figure
+     - in the top's figure
+     - setup +6.2 ps, hold +4.7 ps at FF
+   * - power, workload
+     - 19.55 mW
+     - 14.1 mW
+     - 97.1 mW in all
+   * - static IR drop
+     - 0.26% VDD, 0.25% VSS
+     - 0.15%
+     - 1.84% (sign-off)
+   * - router markers
+     - 0
+     - 0
+     - 0
+   * - utilization at the scan stage
+     - 59.6% (target 56%)
+     - 66.5% (target 62%)
+     - own area 19.1%
+
+Open items
+~~~~~~~~~~
+
+- Utilization at the scan stage misses its targets in both partitions,
+  because the frozen outlines were sized without scan flip-flops; three
+  attempts to lower the cell area missed.
+- The partitions' constraints still time ``scan_in`` for setup in functional
+  mode, and every partition port has a minimum budget of 0.
+- The top's tree reaches bank 1's clock pin at up to 69.4 ps at SS, above
+  the 65 ps at which the views are measured; flat timing judges that copy.
+- The top's DRC samples 125 of 624 windows, and the SRAM models are typical
+  only.
+
+Release 1.0
+===========
 
 Release 1.0 is the engine as built by the release run, release-1: ``make
 signoff`` at commit a15c09e, followed by ``make handoff`` on its build. The
@@ -8,7 +89,7 @@ tag ``v1.0`` marks that commit. The release is not signed off, because two of
 the project's own checks fail (see Open items).
 
 Contents
-========
+~~~~~~~~
 
 ``make handoff`` delivers, under ``build/handoff``, for ``mus_top``,
 ``sig_bank`` and ``correlator``: the GDS, the LEF abstract, a late and an
@@ -18,7 +99,7 @@ timing report. "flycatcher-mus integration notes" describes each view and
 what it is valid for.
 
 Figures
-=======
+~~~~~~~
 
 .. list-table:: Release figures (release-1)
    :header-rows: 1
@@ -61,7 +142,7 @@ netlists, and a pass over 128 users, 8 subbands and 8 layers takes 16,987
 cycles.
 
 Open items
-==========
+~~~~~~~~~~
 
 - Flat hold at FF is -2.1 ps from ``u_bank0/mt_hit_reg`` to
   ``u_select.slot_hit_q[0]_reg``. The bank's early view reads the path

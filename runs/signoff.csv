@@ -13,19 +13,19 @@ correlator,synth_cells,27104
 correlator,timed_endpoints,11120
 correlator,wire_length_um,116699
 mus_top,bench_pass_cycles,16987
-mus_top,cell_area_um2,2874.14
+mus_top,cell_area_um2,2854.94
 mus_top,core_area_um2,58923.3
 mus_top,die_area_um2,60491.4
 mus_top,excepted_endpoints,92
 mus_top,exceptions,6
-mus_top,hold_slack_ns,0.008619
+mus_top,hold_slack_ns,0.005874
 mus_top,max_delays_ns,3
 mus_top,period_ns,1
-mus_top,power_mw,97.2012
-mus_top,setup_slack_ns,0.010098
+mus_top,power_mw,97.0866
+mus_top,setup_slack_ns,0.016931
 mus_top,synth_cells,11030
 mus_top,timed_endpoints,21664
-mus_top,wire_length_um,304316
+mus_top,wire_length_um,300789
 sig_bank,bench_pass_cycles,16987
 sig_bank,cell_area_um2,1985.08
 sig_bank,core_area_um2,8942.79

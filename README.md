@@ -21,23 +21,26 @@ interface [doc/interface.rst](doc/interface.rst), the review table
 
 ## Status
 
-**flycatcher-mus 1.0 is not signed off.** The release run (release-1,
-`make signoff` at commit a15c09e, recorded in runs/signoff.csv and
-runs/runs.rst) gives SIGNOFF PASS for `sig_bank` and `correlator`. The top's
-run there failed two sign-off checks on this round's constraints (an unlisted
-crossing from `scan_in` and the partition views' derate of 1.0); commit
-ef2ac4d lists both with their reasons and changes no build input, and the
-whole sign-off run of the top on the same database (top-signoff-3)
-ends in SIGNOFF PASS (28 checks, setup +10.1 ps and hold +8.6 ps on the views). Every level's router ends with 0 markers. Two of the project's
-own checks fail, and both stand in [signoff/pending](signoff/pending):
+**flycatcher-mus is signed off by the sign-off command at every level, and
+misses one target of its specification: utilization.** The release run
+(release-2, `make signoff` at commit 62adfda, recorded in runs/signoff.csv
+and runs/runs.rst) gives SIGNOFF PASS for `sig_bank`, `correlator` and
+`mus_top`, 0 router markers at every level, and passes every own check but
+one. The miss stands in [signoff/pending](signoff/pending):
 
-- Flat hold at FF misses by 2.1 ps on one path out of bank 0
-  (`u_bank0/mt_hit_reg` to `u_select.slot_hit_q[0]_reg`), where the bank's
-  early view reads the path 11.0 ps better than flat timing. Flat setup
-  passes in both modes at SS and FF (worst +6.2 ps).
 - Utilization, judged on the legalized scan stage, is 59.6% for the bank and
   66.5% for the correlator against 56% and 62% (+/- 2). The outlines were
-  frozen at RTL freeze from the synthesized area without scan flip-flops.
+  frozen at RTL freeze from the synthesized area without scan flip-flops,
+  and three attempts to lower the cell area from synthesis missed
+  (runs/runs.rst, Utilization attempts).
+
+How release-2 was run: its build folder started empty, at commit bec2e72.
+While the bank's routed change ran, that invocation was stopped, the
+checkout moved to 62adfda, which changes none of the partitions' inputs, and
+`make signoff` was started again once the bank's stage had ended. Every
+stage of every level was built in this run, and every top stage after
+synthesis, every sign-off run and every own check at 62adfda (runs/runs.rst,
+Release run (release-2)).
 
 What stands:
 
@@ -48,39 +51,40 @@ What stands:
   fails if `scan_en` or `test_mode` rises, and the four-state simulation
   holds `scan_out` at 0 on the RTL.
 - The partitions' timing views are measured port by port with each level's
-  own on-chip variation, as a late and an early view per corner, because
-  `write_timing_model` ignores the derates and adds about 30 ps to every
-  clocked arc. The top reads the early view on early paths.
-- Own checks on release-1: four-state simulation, read latency (8 cycles at
-  every bank), scan shift (68 chains), the top's IR drop (1.52% VDD, 1.48%
-  VSS) and the clock report (`axi_clk_out` +52.6 ps from the AXI registers
-  at SS, inside the window of -30.9 to +152.2 ps that the AXI ports' slack
-  leaves) pass.
+  own on-chip variation, as a late and an early view per corner: the input
+  checks as tables of input slew, the clock-to-output at the constraints'
+  load plus the pin's own capacitance. Against flat timing they read every
+  port group at most 4.7 ps optimistic (release-2).
+- Flat timing across both levels passes in both modes at SS and FF, with the
+  top's hand-off constraints of each mode and corner.
 - Not checked in full: the top's DRC samples 125 of 624 windows; the SRAM
   models are typical only, so slack through a macro is an estimate; the
   sign-off command times the top on the partitions' views, and flat timing
-  is the project's own check.
+  is the project's own check. The top's tree reaches bank 1's clock pin at
+  up to 69.4 ps at SS, above the 65 ps at which the views are measured; flat
+  timing judges that copy. The partitions' constraints still time `scan_in`
+  for setup in functional mode and give every port a minimum budget of 0.
 
 ## Targets and results
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup
 uncertainty unless stated. Slack that includes a fakeram arc is an estimate,
 since the macros have a typical view only. Every figure comes from run
-release-1 (`make signoff` at commit a15c09e) unless the row names another.
+release-2 (`make signoff` at commit 62adfda) unless the row names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup and hold, both modes, SS and FF | 1.0 GHz, slack >= 0 | sign-off: correlator +30.0 / +7.6 ps, sig_bank +6.2 / +5.7 ps, mus_top +10.1 / +8.6 ps on views; flat across both levels: setup +6.2 ps, hold -2.1 ps at FF | release-1; top-signoff-3 |
-| pass over 128 users, 8 subbands, 8 layers | 20,000 cycles | 16,987 cycles | release-1 (bench) |
-| read latency, every bank | 8 cycles, identical | 8 cycles at each of the four banks on the final netlists | release-1 |
-| utilization at the scan stage | bank 56%, correlator 62% (+/- 2) | 59.6%, 66.5% (placement 56.9%, 62.1%; final 62.1%, 68.5%) | release-1 |
-| SLVT share | at most 32% | bank 7.0%, correlator 22.8%, top 8.3% | release-1 |
-| scan chains | within a level, at most 300 flops | bank 10, correlator 12, top 16 chains; 68 in all, 230 to 266 flops | release-1 |
-| die outline | aspect at most 1.3; die area goals | 254.016 x 238.14 um (aspect 1.07); 60,491 / 9,359.3 / 6,017.6 um2 | release-1 |
-| static IR drop | partitions 1%, top share 2% | correlator 0.15%, bank 0.26%; top 1.84% (sign-off), 1.52% / 1.48% (own) | release-1 |
-| router markers | 0 at every level | 0 at every level | release-1 |
-| power, workload | | 97.2 mW, of which the partitions 92.3 mW | release-1 |
-| testbench, coverage, mutants | BENCH PASS, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage and mutant bars met at every level | release-1 |
+| core clock, setup and hold, both modes, SS and FF | 1.0 GHz, slack >= 0 | sign-off: correlator +30.0 / +7.6 ps, sig_bank +6.2 / +5.7 ps, mus_top +16.9 / +5.9 ps on views; flat across both levels: setup +6.2 ps, hold +4.7 ps at FF | release-2 |
+| pass over 128 users, 8 subbands, 8 layers | 20,000 cycles | 16,987 cycles | release-2 (bench) |
+| read latency, every bank | 8 cycles, identical | 8 cycles at each of the four banks on the final netlists | release-2 |
+| utilization at the scan stage | bank 56%, correlator 62% (+/- 2) | 59.6%, 66.5% (placement 56.9%, 62.1%; final 62.1%, 68.5%) | release-2 |
+| SLVT share | at most 32% | bank 7.0%, correlator 22.8%, top 8.1% | release-2 |
+| scan chains | within a level, at most 300 flops | bank 10, correlator 12, top 16 chains; 68 in all, 230 to 266 flops | release-2 |
+| die outline | aspect at most 1.3; die area goals | 254.016 x 238.14 um (aspect 1.07); 60,491 / 9,359.3 / 6,017.6 um2 | release-2 |
+| static IR drop | partitions 1%, top share 2% | correlator 0.15%, bank 0.26%; top 1.84% (sign-off), 1.53% / 1.48% (own) | release-2 |
+| router markers | 0 at every level | 0 at every level | release-2 |
+| power, workload | | 97.1 mW, of which the partitions 92.3 mW | release-2 |
+| testbench, coverage, mutants | BENCH PASS, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage and mutant bars met at every level | release-2 |
 
 ## Use
 
