@@ -40,7 +40,8 @@ checkout moved to 62adfda, which changes none of the partitions' inputs, and
 `make signoff` was started again once the bank's stage had ended. Every
 stage of every level was built in this run, and every top stage after
 synthesis, every sign-off run and every own check at 62adfda (runs/runs.rst,
-Release run (release-2)).
+Release run (release-2)). One uninterrupted `make signoff` at a single
+commit has not yet been run.
 
 What stands:
 
@@ -61,8 +62,8 @@ What stands:
   models are typical only, so slack through a macro is an estimate; the
   sign-off command times the top on the partitions' views, and flat timing
   is the project's own check. The top's tree reaches bank 1's clock pin at
-  up to 69.4 ps at SS, above the 65 ps at which the views are measured; flat
-  timing judges that copy. The partitions' constraints still time `scan_in`
+  up to 69.4 ps at SS (top-run5, whose top release-2 repeats), above the
+  65 ps at which the views are measured; flat timing judges that copy. The partitions' constraints still time `scan_in`
   for setup in functional mode and give every port a minimum budget of 0.
 
 ## Targets and results
