@@ -214,7 +214,7 @@ interface" or "flycatcher-mus integration notes".
      - Utilization is the placement density of the netlist as built, judged
        on the legalized scan stage with the placement and final figures
        beside it. The resulting miss stands, because the outlines are frozen.
-     - scripts/check_levels.tcl on release-1 and release-2; three attempts
+     - scripts/check_levels.tcl on release-1 to release-3; three attempts
        to lower the cell area from synthesis (util-2 to util-4) missed
    * - DR-20
      - The clock report held ``axi_clk_out`` to within 30 ps of the AXI

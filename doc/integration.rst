@@ -28,7 +28,7 @@ mean clock arrival at the AXI registers moves slack between the AXI ports'
 setup and hold. The window within which ``d`` may lie at each corner is
 derived in "flycatcher-mus specification", section Forwarded AXI clock. The
 figures below come from scripts/clock_report.tcl on the final netlists with
-extracted parasitics (release-2). Arrivals count from 0 at the ``clk`` port.
+extracted parasitics (release-3). Arrivals count from 0 at the ``clk`` port.
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -488,7 +488,7 @@ all.
    * - ``mus_top``
      - 97.1 mW with the partitions, 92.3 mW of them
      - 1.84% (sign-off); 1.53% VDD and 1.48% VSS (scripts/ir_top.tcl)
-     - release-2
+     - release-3
 
 Checks skipped, sampled or unmet
 ================================
@@ -500,7 +500,7 @@ Checks skipped, sampled or unmet
      - state
      - reason
    * - DRC of the top
-     - sampled, 125 of 624 windows (release-2)
+     - sampled, 125 of 624 windows (release-3)
      - the sign-off deck samples windows at the top
    * - SRAM timing
      - estimated
@@ -528,16 +528,17 @@ Checks skipped, sampled or unmet
      - conservative, and open until the partitions' next rebuild
    * - port budget minimums
      - 0 on every partition port
-     - budgets from the top's real minimum arrival are not yet applied
+     - budgets from the top's real minimum arrival were tried to global
+       route only (min-budget-1 to min-budget-3) and are not yet applied
    * - utilization of the partitions
      - unmet, bank 59.6% and correlator 66.5% at the scan stage against
        56% and 62% +/- 2
      - the outlines were sized without scan flip-flops and are frozen
    * - detailed routing of the top
      - 293 router markers in the row west of the ingress (top-run3), now
-       0 after the route stage and after every routed change (release-2)
+       0 after the route stage and after every routed change (release-3)
      - sign-off's routing check found no short or open there
    * - clock transition at the partitions' clock pins
      - up to 69.4 ps at bank 1 at SS (top-run5), above the 65 ps at which
        the views are measured
-     - flat timing judges that copy, and passes (release-2)
+     - flat timing judges that copy, and passes (release-3)

@@ -2,6 +2,22 @@
 flycatcher-mus releases
 =======================
 
+Release 1.2
+===========
+
+Release 1.2 is the engine as built by the release run, release-3: one
+uninterrupted ``make signoff`` at commit 0ae7b88 in a clean clone with an
+empty build folder, followed by ``make handoff`` on its build. The tag
+``v1.2`` marks that commit. The design, the flow and the constraints are
+those of release 1.1 (62adfda); the commits between change documents only.
+The run repeats release-2's figures to the last digit ("Runs", section
+Release run (release-3)): every level ends in SIGNOFF PASS and every own
+check passes but one, utilization, which misses its target in both
+partitions. The figures and open items of release 1.1 below stand for 1.2,
+with release-3 as their run; minimum input budgets for the partitions were
+tried to global route ("Runs", section Minimum input budgets) and are not in
+this release.
+
 Release 1.1
 ===========
 

@@ -963,7 +963,7 @@ the placement and final figures beside it. For the top it reports the own
 area instead, its cells over its core less the partitions' outlines, which
 leaves the crossbar row and the south notch.
 
-.. list-table:: Utilization (run release-2, commit 62adfda; release-1 gave the same figures)
+.. list-table:: Utilization (run release-3, commit 0ae7b88; release-1 and release-2 gave the same figures)
    :header-rows: 1
 
    * - level

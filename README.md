@@ -23,10 +23,10 @@ interface [doc/interface.rst](doc/interface.rst), the review table
 
 **flycatcher-mus is signed off by the sign-off command at every level, and
 misses one target of its specification: utilization.** The release run
-(release-2, `make signoff` at commit 62adfda, recorded in runs/signoff.csv
-and runs/runs.rst) gives SIGNOFF PASS for `sig_bank`, `correlator` and
-`mus_top`, 0 router markers at every level, and passes every own check but
-one. The miss stands in [signoff/pending](signoff/pending):
+(release-3, one uninterrupted `make signoff` at commit 0ae7b88 from an empty
+build folder, recorded in runs/signoff.csv and runs/runs.rst) gives SIGNOFF
+PASS for `sig_bank`, `correlator` and `mus_top`, 0 router markers in every
+level's final database, and passes every own check but one. The miss stands in [signoff/pending](signoff/pending):
 
 - Utilization, judged on the legalized scan stage, is 59.6% for the bank and
   66.5% for the correlator against 56% and 62% (+/- 2). The outlines were
@@ -34,14 +34,12 @@ one. The miss stands in [signoff/pending](signoff/pending):
   and three attempts to lower the cell area from synthesis missed
   (runs/runs.rst, Utilization attempts).
 
-How release-2 was run: its build folder started empty, at commit bec2e72.
-While the bank's routed change ran, that invocation was stopped, the
-checkout moved to 62adfda, which changes none of the partitions' inputs, and
-`make signoff` was started again once the bank's stage had ended. Every
-stage of every level was built in this run, and every top stage after
-synthesis, every sign-off run and every own check at 62adfda (runs/runs.rst,
-Release run (release-2)). One uninterrupted `make signoff` at a single
-commit has not yet been run.
+How release-3 was run: a clean clone at commit 0ae7b88 with an empty build
+folder, one `make signoff` from 08:45 to 13:39 (4 h 54 min), not stopped or
+restarted; every stage of every level, every sign-off run and every own
+check ran in it (runs/runs.rst, Release run (release-3)). It repeats
+release-2's figures to the last digit. The bank's route stage ends with 5
+router markers, which its routed changes clear; every final database has 0.
 
 What stands:
 
@@ -55,37 +53,40 @@ What stands:
   own on-chip variation, as a late and an early view per corner: the input
   checks as tables of input slew, the clock-to-output at the constraints'
   load plus the pin's own capacitance. Against flat timing they read every
-  port group at most 4.7 ps optimistic (release-2).
+  port group at most 4.7 ps optimistic (release-2; release-3 repeats it).
 - Flat timing across both levels passes in both modes at SS and FF, with the
   top's hand-off constraints of each mode and corner.
 - Not checked in full: the top's DRC samples 125 of 624 windows; the SRAM
   models are typical only, so slack through a macro is an estimate; the
   sign-off command times the top on the partitions' views, and flat timing
   is the project's own check. The top's tree reaches bank 1's clock pin at
-  up to 69.4 ps at SS (top-run5, whose top release-2 repeats), above the
-  65 ps at which the views are measured; flat timing judges that copy. The partitions' constraints still time `scan_in`
-  for setup in functional mode and give every port a minimum budget of 0.
+  up to 69.4 ps at SS (top-run5, whose top release-2 and release-3
+  repeat), above the 65 ps at which the views are measured; flat timing
+  judges that copy. The partitions' constraints still time `scan_in`
+  for setup in functional mode and give every port a minimum budget of 0;
+  budgets from the top's earliest arrival were tried to global route only
+  (runs/runs.rst, Minimum input budgets).
 
 ## Targets and results
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup
 uncertainty unless stated. Slack that includes a fakeram arc is an estimate,
 since the macros have a typical view only. Every figure comes from run
-release-2 (`make signoff` at commit 62adfda) unless the row names another.
+release-3 (`make signoff` at commit 0ae7b88) unless the row names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup and hold, both modes, SS and FF | 1.0 GHz, slack >= 0 | sign-off: correlator +30.0 / +7.6 ps, sig_bank +6.2 / +5.7 ps, mus_top +16.9 / +5.9 ps on views; flat across both levels: setup +6.2 ps, hold +4.7 ps at FF | release-2 |
-| pass over 128 users, 8 subbands, 8 layers | 20,000 cycles | 16,987 cycles | release-2 (bench) |
-| read latency, every bank | 8 cycles, identical | 8 cycles at each of the four banks on the final netlists | release-2 |
-| utilization at the scan stage | bank 56%, correlator 62% (+/- 2) | 59.6%, 66.5% (placement 56.9%, 62.1%; final 62.1%, 68.5%) | release-2 |
-| SLVT share | at most 32% | bank 7.0%, correlator 22.8%, top 8.1% | release-2 |
-| scan chains | within a level, at most 300 flops | bank 10, correlator 12, top 16 chains; 68 in all, 230 to 266 flops | release-2 |
-| die outline | aspect at most 1.3; die area goals | 254.016 x 238.14 um (aspect 1.07); 60,491 / 9,359.3 / 6,017.6 um2 | release-2 |
-| static IR drop | partitions 1%, top share 2% | correlator 0.15%, bank 0.26%; top 1.84% (sign-off), 1.53% / 1.48% (own) | release-2 |
-| router markers | 0 at every level | 0 at every level | release-2 |
-| power, workload | | 97.1 mW, of which the partitions 92.3 mW | release-2 |
-| testbench, coverage, mutants | BENCH PASS, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage and mutant bars met at every level | release-2 |
+| core clock, setup and hold, both modes, SS and FF | 1.0 GHz, slack >= 0 | sign-off: correlator +30.0 / +7.6 ps, sig_bank +6.2 / +5.7 ps, mus_top +16.9 / +5.9 ps on views; flat across both levels: setup +6.2 ps, hold +4.7 ps at FF | release-3 |
+| pass over 128 users, 8 subbands, 8 layers | 20,000 cycles | 16,987 cycles | release-3 (bench) |
+| read latency, every bank | 8 cycles, identical | 8 cycles at each of the four banks on the final netlists | release-3 |
+| utilization at the scan stage | bank 56%, correlator 62% (+/- 2) | 59.6%, 66.5% (placement 56.9%, 62.1%; final 62.1%, 68.5%) | release-3 |
+| SLVT share | at most 32% | bank 7.0%, correlator 22.8%, top 8.1% | release-3 |
+| scan chains | within a level, at most 300 flops | bank 10, correlator 12, top 16 chains; 68 in all, 230 to 266 flops | release-3 |
+| die outline | aspect at most 1.3; die area goals | 254.016 x 238.14 um (aspect 1.07); 60,491 / 9,359.3 / 6,017.6 um2 | release-3 |
+| static IR drop | partitions 1%, top share 2% | correlator 0.15%, bank 0.26%; top 1.84% (sign-off), 1.53% / 1.48% (own) | release-3 |
+| router markers | 0 at every level | 0 at every level | release-3 |
+| power, workload | | 97.1 mW, of which the partitions 92.3 mW | release-3 |
+| testbench, coverage, mutants | BENCH PASS, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage and mutant bars met at every level | release-3 |
 
 ## Use
 
