@@ -798,15 +798,12 @@ Scan ports in functional mode
 
 In functional mode ``scan_en`` is held low, as every level's constraints
 state by case analysis, and so is ``test_mode`` at the top. No register then
-captures ``scan_in``, so the top's constraints, and flat timing with them,
-check no setup from ``scan_in`` in functional mode
+captures ``scan_in``, so the constraints of every level, and flat timing
+with them, check no setup from ``scan_in`` in functional mode
 (``set_false_path -setup -from scan_in*``, functional mode only). Hold from
 ``scan_in`` stays checked. The testbench fails any functional run in which
 ``scan_en`` or ``test_mode`` goes high, and the deliberate fault
-tests/faults/bench_scan_enable_pulse.patch shows it failing. The partitions'
-constraints still time their scan inputs for setup at the functional period,
-which is conservative inside a partition. This difference from the top stays
-open until the partitions take the same exception at their next rebuild.
+tests/faults/bench_scan_enable_pulse.patch shows it failing.
 
 The RTL and the synthesized netlists tie ``scan_out`` low. Once the flow has
 stitched the chains, each bit follows the last register of its chain, so in

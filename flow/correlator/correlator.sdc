@@ -46,3 +46,10 @@ budget_outputs [get_ports {dr_valid dr_user* dr_step* dr_exclude dr_last}] $outs
 # scan chains; test_mode has no load in a partition
 budget_inputs [get_ports {scan_in* test_mode}] $outside $budget
 budget_outputs [get_ports scan_out*] $outside $budget
+
+# In functional mode scan_en is held low, so no register captures scan_in
+# and its setup is not checked. The testbench asserts scan_en low in every
+# functional run.
+if {!$shift} {
+  set_false_path -setup -from [get_ports scan_in*]
+}
