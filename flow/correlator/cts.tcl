@@ -1,7 +1,9 @@
 source flow/correlator/setup.tcl
 source flow/lib/backend.tcl
+source flow/lib/scan.tcl
 open_backend_stage $level scan 0
 set_level_layers $top_layer
+puts "[bypass_scan_link_buffers] scan link buffers taken out"
 estimate_parasitics -placement
 
 # register tree, SRAMs hung on its leaves
@@ -12,11 +14,16 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clust
 attach_macro_clocks $sram_clocks $clock_buffer
 detailed_placement
 
-# constraints against the built tree
+# constraints against the built tree, the reference register chosen on the
+# estimated clock wires
 set clock_tree_built 1
+estimate_parasitics -placement
 read_sdc flow/$level/$level.sdc
 estimate_parasitics -placement
 report_insertion_delay build/$level/reports/cts.insertion
+
+# chains again, leaf by leaf on the built tree
+stitch_on_clock_tree $level clk
 report_stage $level cts_tree
 
 # setup and hold repair

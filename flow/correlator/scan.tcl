@@ -9,8 +9,8 @@ puts "scan flops: [swap_scan_flops {}]"
 detailed_placement
 
 # chains by location
-set chains [stitch_scan_chains 12 scan_en]
-report_scan_chains build/$level/reports/scan.chains $chains 300
+set chains [stitch_scan_chains $scan_chains scan_en]
+report_scan_chains build/$level/reports/scan.chains $chains $chain_limit
 
 # the enable's tree and the new loads
 free_scan_enable

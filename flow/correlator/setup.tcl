@@ -13,3 +13,8 @@ set pin_pitch 0.11
 
 # placement
 set place_density 0.70
+
+# scan
+set scan_chains 12
+set chain_limit 300
+set scan_leaf_tolerance 5

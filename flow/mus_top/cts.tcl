@@ -1,7 +1,9 @@
 source flow/mus_top/setup.tcl
 source flow/lib/backend.tcl
+source flow/lib/scan.tcl
 open_top_stage scan 0
 set_level_layers $top_layer
+puts "[bypass_scan_link_buffers] scan link buffers taken out"
 estimate_parasitics -placement
 
 # One tree takes the registers and the partitions' clock pins. Each pin
@@ -12,8 +14,10 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clust
   -balance_levels -repair_clock_nets
 detailed_placement
 
-# constraints against the built tree
+# constraints against the built tree, the reference register chosen on the
+# estimated clock wires
 set clock_tree_built 1
+estimate_parasitics -placement
 read_sdc flow/$level/$level.sdc
 estimate_parasitics -placement
 report_top_latency build/$level/reports/cts_tree.latency
@@ -73,6 +77,16 @@ puts "u_clocks.u_axi_clk_out_buf/A joins [$leaf getName]"
 detailed_placement
 estimate_parasitics -placement
 report_top_latency build/$level/reports/cts_balanced.latency
+
+# chains again, leaf by leaf on the built tree; in shift mode the AXI
+# registers are clocked by clk like the rest
+foreach chain [stitch_on_clock_tree $level {clk axi_clk}] {
+  if {[string match *_sync.stage1* [lindex $chain end]]} {
+    error "a scan chain ends on the synchronizer stage [lindex $chain end]"
+  }
+}
+read_sdc flow/$level/$level.sdc
+estimate_parasitics -placement
 report_stage $level cts_tree
 
 # setup and hold repair

@@ -21,6 +21,7 @@ set place_density 0.60
 # scan and clock tree
 set scan_chains 16
 set chain_limit 300
+set scan_leaf_tolerance 5
 set clock_buffer BUFx12f_ASAP7_75t_SL
 
 # The partitions' timing views join each corner of a back-end session. They
