@@ -90,6 +90,24 @@ proc route_change {level top_layer iterations retries} {
   }
 }
 
+# The close of a routed change: new and moved cells placed, the wires of
+# their nets, of their neighbours and of the given nets taken up, routed
+# again, and the stage saved.
+proc close_routed_change {level top_layer stage before nets} {
+  puts "[pad_changed_cells $before] new cells padded by a site"
+  place_new_cells $before
+  set nets [lsort -unique [concat $nets [nets_of_changed_cells $before] [nets_beside_changed_cells $before 0.5]]]
+  puts "rerouting [llength $nets] nets"
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file build/$level/reports/congestion_$stage.rpt
+  route_change $level $top_layer 15 5
+  save_stage $level $stage
+}
+
 # The M3 and M4 pads of the grid's via stacks that an engineering change took
 # out stay behind as loose shapes (flow/lib/eco.tcl removed the vias alone):
 # each supply pad under 0.2 um on a side that no M2-M3, M3-M4 or M4-M5 via

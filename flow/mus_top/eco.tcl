@@ -108,6 +108,7 @@ set before [instance_masters]
 global_route -start_incremental
 set SIGNOFF_MODE func
 read_sdc flow/$level/$level.sdc
+read_spef -corner $corner build/$level/route.spef
 set changed [split_slow_clock_sinks 45 $corner]
 puts "[buffer_heavy_nets BUFx4_ASAP7_75t_R] heavy nets buffered"
 foreach mode {shift func} {
@@ -116,15 +117,4 @@ foreach mode {shift func} {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
 }
-puts "[pad_changed_cells $before] new cells padded by a site"
-place_new_cells $before
-set nets [lsort -unique [concat $changed [nets_of_changed_cells $before] [nets_beside_changed_cells $before 0.5]]]
-puts "rerouting [llength $nets] nets"
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
-route_change $level $top_layer 15 5
-save_stage $level eco
+close_routed_change $level $top_layer eco $before $changed

@@ -39,15 +39,4 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 8 -max_buffer_percent 1 -verbose
 puts [format "mus_top eco_ports: worst hold slack %.1f ps in shift mode at %s" [worst_slack -min] $corner]
 
-puts "[pad_changed_cells $before] new cells padded by a site"
-place_new_cells $before
-set nets [lsort -unique [concat [nets_of_changed_cells $before] [nets_beside_changed_cells $before 0.5]]]
-puts "rerouting [llength $nets] nets"
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco_ports.rpt
-route_change $level $top_layer 15 5
-save_stage $level eco_ports
+close_routed_change $level $top_layer eco_ports $before {}

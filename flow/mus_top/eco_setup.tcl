@@ -23,15 +23,4 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip
   -max_buffer_percent 1 -verbose
 puts [format "mus_top eco_setup: worst setup slack %.1f ps" [worst_slack -max]]
 
-puts "[pad_changed_cells $before] new cells padded by a site"
-place_new_cells $before
-set nets [lsort -unique [concat [nets_of_changed_cells $before] [nets_beside_changed_cells $before 0.5]]]
-puts "rerouting [llength $nets] nets"
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco_setup.rpt
-route_change $level $top_layer 15 5
-save_stage $level eco_setup
+close_routed_change $level $top_layer eco_setup $before {}

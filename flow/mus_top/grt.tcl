@@ -6,6 +6,12 @@ skip_axi_hold
 
 route_globally $level $top_layer
 estimate_parasitics -global_routing
+
+# the reference register chosen again on the global routes
+read_sdc flow/$level/$level.sdc
+free_scan_enable
+skip_axi_hold
+estimate_parasitics -global_routing
 report_stage $level grt_initial
 
 # Hold repair may stop at its buffer cap, as it does at the tree stage; the

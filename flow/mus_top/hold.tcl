@@ -12,6 +12,7 @@ open_backend_stage $level $input 1 [list $corner]
 read_partition_views $corner
 set_level_layers $top_layer
 free_hold_buffers
+estimate_parasitics -placement
 
 # shift first, since the functional constraints then redefine every clock
 foreach mode {shift func} {

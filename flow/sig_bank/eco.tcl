@@ -16,6 +16,14 @@ free_scan_enable
 foreach corner {slow typical fast} {
   read_spef -corner $corner build/$level/route.spef
 }
+
+# the reference register chosen again on the extracted clock wires, and the
+# parasitics read again for the port loads
+read_sdc flow/$level/$level.sdc
+free_scan_enable
+foreach corner {slow typical fast} {
+  read_spef -corner $corner build/$level/route.spef
+}
 report_stage $level eco_before
 
 set markers build/$level/reports/route.drc
