@@ -7,8 +7,7 @@ Release 1.2
 
 Release 1.2 is the engine as built by the release run, release-3: one
 uninterrupted ``make signoff`` at commit 0ae7b88 in a clean clone with an
-empty build folder, followed by ``make handoff`` on its build. The tag
-``v1.2`` marks that commit. The design, the flow and the constraints are
+empty build folder, followed by ``make handoff`` on its build. The design, the flow and the constraints are
 those of release 1.1 (62adfda); the commits between change documents only.
 The run repeats release-2's figures to the last digit ("Runs", section
 Release run (release-3)): every level ends in SIGNOFF PASS and every own
@@ -22,8 +21,8 @@ Release 1.1
 ===========
 
 Release 1.1 is the engine as built by the release run, release-2: ``make
-signoff`` at commit 62adfda, followed by ``make handoff`` on its build. The
-tag ``v1.1`` marks that commit. Its build folder started empty at bec2e72,
+signoff`` at commit 62adfda, followed by ``make handoff`` on its build. Its
+build folder started empty at bec2e72,
 and the run moved to 62adfda, which changes none of the partitions' inputs,
 before any top stage after synthesis was built ("Runs", section
 Release run (release-2)). Every level ends in SIGNOFF PASS and every own
@@ -101,7 +100,7 @@ Release 1.0
 
 Release 1.0 is the engine as built by the release run, release-1: ``make
 signoff`` at commit a15c09e, followed by ``make handoff`` on its build. The
-tag ``v1.0`` marks that commit. The release is not signed off, because two of
+release is not signed off, because two of
 the project's own checks fail (see Open items).
 
 Contents
