@@ -89,5 +89,6 @@ build/sig_bank/eco2.odb: $(call hash,build/sig_bank/eco.odb flow/sig_bank/eco2.t
 	$(call run_openroad,sig_bank,flow/sig_bank/eco2.tcl,eco2,NUM_CORES=12)
 
 build/sig_bank/final.odb: $(call hash,flow/lib/names.tcl build/sig_bank/eco2.odb flow/lib/eco.tcl flow/lib/eco_neighbours.tcl)
+build/correlator/final.odb: $(call hash,flow/lib/names.tcl)
 
 backend-all views-all: $(foreach level,$(PARTITIONS),views-$(level))

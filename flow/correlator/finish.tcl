@@ -1,7 +1,9 @@
 source flow/correlator/setup.tcl
 source flow/lib/backend.tcl
+source flow/lib/names.tcl
 open_backend_stage $level route 1
 
+rename_bracketed_instances
 fill_rows
 save_final $level
 
