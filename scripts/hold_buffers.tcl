@@ -198,10 +198,11 @@ foreach inst [$block getInsts] {
     incr cells
   }
 
-  # Hold repair names every buffer it inserts holdN. Any other name that
-  # starts with hold means that the naming has changed, and it fails.
+  # Hold repair names every buffer it inserts holdN. A buffer under any
+  # other name that starts with hold means that the naming has changed, and
+  # it fails; a design register may be named so (hold_active_reg).
   set name [$inst getName]
-  if {![string match hold* $name]} {
+  if {![string match hold* $name] || ![regexp {^hold[0-9]+$} $name] && ![is_buffer $inst]} {
     continue
   }
   if {![regexp {^hold[0-9]+$} $name]} {
