@@ -311,6 +311,74 @@ dict for {clock groups} $sinks {
   }
 }
 
+# The partitions' timing views are measured at a clock transition between
+# view_clock_slew's least and most. Each partition's clock port is read at
+# the cells that it drives inside the partition, a little after the pin.
+source flow/lib/views.tcl
+set view_least [dict get $view_clock_slew min]
+set view_most [dict get $view_clock_slew max]
+foreach instance {u_bank0 u_bank1 u_bank2 u_bank3 u_corr} {
+  set loads [get_pins -quiet -leaf -of_objects [get_nets -quiet $instance/clk]]
+  if {![llength $loads]} {
+    lappend problems "no cell on the clock port of $instance"
+    continue
+  }
+  set least ""
+  set most ""
+  foreach pin $loads {
+    foreach side {min max} {
+      set slew [get_property $pin slew_$side]
+      set least [expr {$least eq "" ? $slew : min($least, $slew)}]
+      set most [expr {$most eq "" ? $slew : max($most, $slew)}]
+    }
+  }
+  puts $out [format "clock port of %-8s transition %.1f to %.1f ps, views measured at %s to %s ps" \
+               $instance $least $most $view_least $view_most]
+  if {$least < $view_least || $most > $view_most} {
+    lappend problems [format "the clock port of %s sees %.1f to %.1f ps, outside the views' %s to %s ps" \
+                        $instance $least $most $view_least $view_most]
+  }
+}
+
+# The top's flip-flops alone, without its clock gates and the divider, by the
+# clock leaf that drives them: the skew behind each scan link and register
+# path of the top's own.
+set leaves {}
+dict for {clock groups} $sinks {
+  if {![dict exists $groups top]} {
+    continue
+  }
+  foreach entry [dict get $groups top] {
+    set pin [lindex $entry 4]
+    set cell [get_property [$pin instance] ref_name]
+    if {![string match {*DFF*} $cell] && ![string match {SDF*} $cell]
+        || [lindex $entry 3] eq "u_clocks.div_q_reg/CLK"} {
+      continue
+    }
+    dict lappend leaves [get_full_name [clock_fanin $pin]] [lindex $entry 0]
+  }
+}
+set flops [concat {*}[dict values $leaves]]
+set spreads {}
+puts $report [format "\n%-44s %6s %8s %8s %8s" "top flip-flops by clock leaf" count min_ps max_ps skew_ps]
+foreach leaf [lsort [dict keys $leaves]] {
+  set arrivals [dict get $leaves $leaf]
+  set least [tcl::mathfunc::min {*}$arrivals]
+  set most [tcl::mathfunc::max {*}$arrivals]
+  lappend spreads [list [expr {$most - $least}] $leaf]
+  puts $report [format "%-44s %6d %8.1f %8.1f %8.1f" $leaf [llength $arrivals] $least $most [expr {$most - $least}]]
+}
+if {[llength $flops]} {
+  set sorted [lsort -real -index 0 $spreads]
+  set middle [lindex $sorted [expr {[llength $sorted] / 2}] 0]
+  puts $out [format "top flip-flops: %d on %d clock leaves, %.1f to %.1f ps (skew %.1f ps); skew within a leaf median %.1f ps, worst %.1f ps at %s" \
+               [llength $flops] [llength $spreads] [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] \
+               [expr {[tcl::mathfunc::max {*}$flops] - [tcl::mathfunc::min {*}$flops]}] \
+               $middle [lindex $sorted end 0] [lindex $sorted end 1]]
+} else {
+  lappend problems "no flip-flop of the top's own"
+}
+
 # each SRAM clock pin and what clocks it
 puts $report [format "\n%-36s %10s %8s  %s" "sram clock pin" arrival_ps slew_ps "clocked from"]
 set macros 0

@@ -15,12 +15,13 @@ set view_input_slews {5 20 50 100 200 400}
 # the constraints' load on outputs, in fF
 set view_output_load 10
 # Transition of the clock at a partition's clock port, in ps, the least and
-# the most: the top's tree reaches the five copies' clock pins at 16 to 64 ps
-# over the three corners. The early side times the early clock paths (the
+# the most: the top's tree reaches the five copies' clock pins at 16 to
+# 69.4 ps over the three corners (release-3), and the clock report fails a
+# pin outside this range. The early side times the early clock paths (the
 # early clock-to-output and the capture clock of the setup checks), the late
 # side the late ones (the late clock-to-output and the capture clock of the
 # hold checks), so that each view holds over the whole range.
-set view_clock_slew {min 15 max 65}
+set view_clock_slew {min 15 max 75}
 
 # One corner alone, extracted, in a session of its own: with several loaded,
 # the fast view would get the slow clock-to-output. The view is written
