@@ -7,7 +7,10 @@ work began, by working concrete cases through it. The table keeps every fault
 that was shown with its failing case. DR-01 to DR-10 are the findings of that
 review, and DR-11 to DR-15 are cases found later that also held for the plan.
 DR-16 to DR-22 were found when the implementation was reviewed against its
-runs, and DR-23 and DR-24 when its flat timing was traced. Each fix stands in "flycatcher-mus specification", "flycatcher-mus
+runs, and DR-23 and DR-24 when its flat timing was traced. DR-25 to DR-30
+were found when the partitions' minimum input budgets were tried against each
+bank context, both modes, the reset, scan shift, the corners and a rebuilt
+top, before they were adopted. Each fix stands in "flycatcher-mus specification", "flycatcher-mus
 interface" or "flycatcher-mus integration notes".
 
 .. list-table:: Review findings
@@ -284,3 +287,59 @@ interface" or "flycatcher-mus integration notes".
      - flat timing on top-run5 and release-2 (shift FF hold +7.2 ps in
        top-run5), the guards of flat timing seen to fail without written
        constraints
+   * - DR-25
+     - The budgets of min-budget-3 were read from the worst-slack path to each
+       partition pin, not from its earliest arrival. The other edge can
+       arrive earlier by the view's rise and fall hold difference, 1.6 to
+       6.0 ps on the bank and 7.3 ps on the correlator's ``rst_n``, which
+       takes most of a 10 ps margin.
+     - serious
+     - Each budget stands on the earliest arrival of either edge, read in
+       flat timing at the first cells inside the copy against the early
+       clock of the copy's reference register.
+     - flat timing's minimum-budget table in every mode and corner
+   * - DR-26
+     - A broken budget goes unseen. The partitions' timing views carry each
+       input's true hold requirement whatever the minimum, so a top that
+       arrives earlier than a budget pads the path itself and flat hold still
+       passes, with buffers in the crowded crossbar row.
+     - serious
+     - Flat timing fails a group whose earliest arrival falls below its
+       minimum in any context, mode or corner, and the hold-buffer count
+       gives the top's buffers at partition inputs.
+     - flat timing (dev-1), the fault tests/faults/flat_timing_budget_raised.patch,
+       scripts/hold_buffers.tcl (0 at partition inputs in dev-1)
+   * - DR-27
+     - ``fb_user``, ``fb_subband`` and ``fb_rate`` are the same top nets as
+       ``wr_user``, ``wr_subband`` and ``wr_sig[23:0]``, so one driver had
+       sinks budgeted at 65 and 45 ps, and which pin the net reaches first
+       follows the routing.
+     - minor
+     - The feedback group takes the CSI write group's minimum.
+     - flat timing's minimum-budget table
+   * - DR-28
+     - The partitions' ``scan_in`` come straight from the top's own
+       ``scan_in`` ports through a port buffer, so their arrival rests on the
+       top's choice of reference register, which moved one such path by
+       30.7 ps between the hold stages and the hand-off constraints
+       (top-run4). A budget of 50 ps saved at most one hold chain a chain.
+     - minor
+     - The scan inputs keep a minimum of 0.
+     - flat timing in shift mode at FF
+   * - DR-29
+     - The 10 ps margin had no stated basis, and counted the view-to-flat
+       error, which the top's hold repair meets, not the budget. The
+       budgets' reference is the reference register's early clock, 8 to
+       11 ps ahead of the mean, a cushion that nobody had set.
+     - minor
+     - The margin is the largest change of a group's earliest arrival
+       between two builds of the top, and the budgets are read against the
+       reference register's early clock.
+     - "flycatcher-mus specification", section Port budgets
+   * - DR-30
+     - Hold is timed at SS and FF only, and the budgets were read at both,
+       so TT is not checked. SS exceeds FF by 72 to 119 ps in every group,
+       and TT lies between them.
+     - minor
+     - None: the specification states it.
+     - none

@@ -176,14 +176,17 @@ Partitions
 ----------
 
 Each partition's constraints give every port group an input or output delay
-of 600 ps (60% of the period, 6.0 ns in shift mode) with a minimum of 0,
-counted from the mean clock arrival at the partition's registers. Every port
-is registered on both sides of the boundary, and the longest hop outside is
-the one to the far end of a bank's cluster, so the same budgets hold in all
-four bank contexts ("flycatcher-mus specification", section Port budgets).
-The minimum of 0 makes each side meet hold on its own, which pads paths that
-the other side already meets. Budgets from the top's real minimum arrival are
-not yet applied.
+of 600 ps (60% of the period, 6.0 ns in shift mode), counted from the mean
+clock arrival at the partition's registers. Every port is registered on both
+sides of the boundary, and the longest hop outside is the one to the far end
+of a bank's cluster, so the same budgets hold in all four bank contexts
+("flycatcher-mus specification", section Port budgets). Each input group has
+a minimum input delay that stands on the top's earliest arrival, and every
+output's minimum is 0. The top must keep each input group's earliest arrival,
+on either edge and in every context, mode and corner, at or after its
+minimum, counted from the early clock of the partition's reference register.
+Flat timing reads it at the first cells inside each copy and fails a group
+below its minimum.
 
 .. list-table:: ``sig_bank`` port groups
    :header-rows: 1
@@ -243,8 +246,9 @@ in each mode.
 
 The tables below give the worst slack of the paths through each group's pins
 in flat timing, in ps, setup at SS and hold at FF, each the worst of the two
-modes. They are generated from the flat timing report of the release run,
-which gives each mode and corner apart.
+modes, and each input group's least earliest arrival against its minimum.
+They are generated from the flat timing report of the release run, which
+gives each mode and corner apart.
 
 .. include:: generated/budgets.rst
 
@@ -323,20 +327,22 @@ arc, and a data input's driving cell sets the input's slew whatever
      - table of the input's transition
      - the same table
    * - input hold check
-     - input slew of 5, 20, 50, 100, 200 and 400 ps; clock port at 65 ps
+     - input slew of 5, 20, 50, 100, 200 and 400 ps; clock port at 75 ps
      - table of the input's transition
      - the same table
    * - clock to output
-     - the constraints' load of 10 fF; clock port at 65 ps (late) or
+     - the constraints' load of 10 fF; clock port at 75 ps (late) or
        15 ps (early)
      - late arrival
      - early arrival
 
-The top's tree reaches the five copies' clock pins at 16 to 64 ps of
-transition over the three corners (release-1), so the clock port is
-measured at 15 ps on early clock paths and 65 ps on late ones, and each view
-holds over that range. A top that reaches a copy's clock pin outside that
-range leaves the views, and flat timing is then the judge.
+The top's tree reached the five copies' clock pins at 16 to 69.4 ps of
+transition over the three corners in release-3, above the 65 ps at which the
+views were then measured. The views are now measured across the range that
+the top's tree gives, with the clock port at 15 ps on early clock paths and
+75 ps on late ones, and each view holds over that range. The clock report
+reads each copy's clock port at every corner and fails one outside the
+range.
 
 The tables of a clock-to-output arc are indexed by the whole net's
 capacitance, the pin's own capacitance (its net inside the level) included,
@@ -523,13 +529,11 @@ Checks skipped, sampled or unmet
    * - ``scan_out`` in the four-state simulation
      - not judged on the stitched netlists
      - each bit follows the last register of its chain
-   * - setup from the partitions' ``scan_in`` in functional mode
-     - checked at the functional period inside the partitions
-     - conservative, and open until the partitions' next rebuild
    * - port budget minimums
-     - 0 on every partition port
-     - budgets from the top's real minimum arrival were tried to global
-       route only (min-budget-1 to min-budget-3) and are not yet applied
+     - each partition input group's minimum stands on the top's earliest
+       arrival in dev-1, less the movement of a top rebuild
+     - a top built otherwise must keep the arrivals; flat timing fails a
+       group below its minimum
    * - utilization of the partitions
      - unmet, bank 59.6% and correlator 66.5% at the scan stage against
        56% and 62% +/- 2
@@ -539,6 +543,6 @@ Checks skipped, sampled or unmet
        0 after the route stage and after every routed change (release-3)
      - sign-off's routing check found no short or open there
    * - clock transition at the partitions' clock pins
-     - up to 69.4 ps at bank 1 at SS (top-run5), above the 65 ps at which
-       the views are measured
-     - flat timing judges that copy, and passes (release-3)
+     - up to 69.4 ps at bank 1 at SS in release-3; the views are now
+       measured from 15 to 75 ps
+     - the clock report fails a copy's clock port outside that range

@@ -25,10 +25,16 @@ handoff: $(foreach level,$(LEVELS),views-$(level) build/$(level)/final.gds)
 	  done; \
 	done
 	openroad -exit -no_init -no_splash scripts/pin_order.tcl
+	mkdir -p $(HANDOFF)/hold_buffers
+	set -e; for level in $(LEVELS); do \
+	  LEVEL=$$level STAGE=final OUT=$(HANDOFF)/hold_buffers/$$level.txt \
+	    openroad -exit -no_init -no_splash -threads 2 scripts/hold_buffers.tcl > $(HANDOFF)/hold_buffers/$$level.log 2>&1 || \
+	    { tail -5 $(HANDOFF)/hold_buffers/$$level.log; exit 1; }; \
+	done
 	test -s $(HANDOFF)/pin_order/summary.rst
 	test -s build/checks/flat_timing/flat_timing_excerpt.txt || \
 	  { echo "handoff: no flat timing report; make own-checks writes it"; exit 1; }
 	mkdir -p $(HANDOFF)/flat_timing
 	cp build/checks/flat_timing/flat_timing_excerpt.txt build/checks/flat_timing/*.crossings \
-	  build/checks/flat_timing/*.budgets build/checks/flat_timing/*.rpt $(HANDOFF)/flat_timing/
+	  build/checks/flat_timing/*.budgets build/checks/flat_timing/*.minimum build/checks/flat_timing/*.rpt $(HANDOFF)/flat_timing/
 	ls -l $(HANDOFF)/*

@@ -140,3 +140,121 @@ dict for {row row_paths} [port_group_paths handoff_problems] {
   }
 }
 close $budgets
+
+# Minimum input budgets. Each partition promises its inputs no earlier than
+# its constraints' minimum input delay after its reference register's early
+# clock. The earliest arrival of either edge is read at the cells that each
+# input reaches first inside the copy, and the reference is the copy's
+# register nearest its registers' mean clock arrival here, in context.
+proc minimum_budgets {level} {
+  set channel [open flow/$level/$level.sdc]
+  set text [read $channel]
+  close $channel
+  set budgets {}
+  foreach {call ports early} [regexp -all -inline \
+      {budget_inputs\s+\[get_ports\s+\{?([^\]\}]*)\}?\]\s+\$outside\s+\$\w+\s+(\d+)} $text] {
+    dict set budgets $ports $early
+  }
+  return $budgets
+}
+
+proc earliest_arrival {pin} {
+  set earliest ""
+  set vertex [lindex [$pin vertices] 0]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge min]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp { clk [v^] } [$path tag]]} {
+        set arrival [$path arrival]
+        set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
+      }
+    }
+    $paths finish
+  }
+  return $earliest
+}
+
+proc reference_clock {instance} {
+  set pins {}
+  dict for {clock registers} [::clock_arrival::latencies] {
+    if {$clock ne "clk"} {
+      continue
+    }
+    dict for {pin corners} $registers {
+      if {[string match $instance/* [get_full_name $pin]]} {
+        lappend pins [list [lindex [dict values $corners] 0] $pin]
+      }
+    }
+  }
+  if {![llength $pins]} {
+    return {}
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $pins { lindex $entry 0 }]] / [llength $pins]}]
+  set nearest [lindex [lsort -real -index 0 [lmap entry $pins {
+    list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1] }]] 0 1]
+  set early ""
+  dict for {key time} [::clock_arrival::edges [lindex [$nearest vertices] 0] rise min] {
+    if {[lindex $key 0] eq "clk"} {
+      set early $time
+    }
+  }
+  return [list [get_full_name $nearest] $early]
+}
+
+set to_ps [sta::time_sta_ui 1.0]
+set minimum [open $work/${mode}_$corner.minimum w]
+puts $minimum "minimum input budgets in every placed context, $mode mode, $corner corner, [parasitics_note $corner]"
+puts $minimum "earliest arrival at the partition's inputs less its reference register's early clock"
+puts $minimum [format "%-10s %-40s %9s %9s %9s  %s" copy ports budget_ps earliest_ps spare_ps "earliest at"]
+dict for {level instances} $copies {
+  set budgets [minimum_budgets $level]
+  if {![dict size $budgets]} {
+    lappend handoff_problems "minimum budgets: $level.sdc gives no minimum input delay"
+  }
+  foreach instance $instances {
+    if {$instance in $missing} {
+      continue
+    }
+    lassign [reference_clock $instance] reference reference_time
+    if {$reference_time eq ""} {
+      lappend handoff_problems "minimum budgets: no clocked register in $instance"
+      continue
+    }
+    dict for {ports budget} $budgets {
+      set earliest ""
+      set where ""
+      foreach pattern $ports {
+        foreach port [get_pins -quiet $instance/$pattern] {
+          set net [[$port term] net]
+          if {$net eq "NULL"} {
+            continue
+          }
+          foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {![string match $instance/* [get_full_name $load]] || ![$load is_leaf]} {
+              continue
+            }
+            set arrival [earliest_arrival $load]
+            if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+              set earliest $arrival
+              set where [get_full_name $load]
+            }
+          }
+        }
+      }
+      if {$earliest eq ""} {
+        puts $minimum [format "%-10s %-40s %9d %9s %9s" $instance $ports $budget "no path" ""]
+        continue
+      }
+      set spare [expr {($earliest - $reference_time) * $to_ps - $budget}]
+      puts $minimum [format "%-10s %-40s %9d %9.1f %9.1f  %s" $instance $ports $budget \
+                       [expr {($earliest - $reference_time) * $to_ps}] $spare $where]
+      if {$spare < 0} {
+        lappend handoff_problems [format "minimum budgets: %s %s arrives %.1f ps before its budget at %s" \
+                                    $instance [lindex $ports 0] [expr {-$spare}] $where]
+      }
+    }
+  }
+}
+puts $minimum "reference: the copy's register nearest its mean clock arrival, early clock at that register"
+close $minimum

@@ -13,7 +13,7 @@ if {![info exists ::env(MODE)]} {
   foreach corner {slow fast} {
     foreach mode {func shift} {
       set log $work/${mode}_$corner.log
-      file delete $work/${mode}_$corner.crossings $work/${mode}_$corner.budgets
+      file delete $work/${mode}_$corner.crossings $work/${mode}_$corner.budgets $work/${mode}_$corner.minimum
       set variables [list MODE=$mode CORNER=$corner]
       if {!$no_spef} {
         lassign [write_top_constraints $work $mode $corner] sdc_status sdc_line

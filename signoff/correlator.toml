@@ -20,13 +20,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains by location on the placed database; the RTL ties scan_out low"
 
-# partition port budget: 60% of the period outside, registered on both sides
+# partition port budget: 60% of the period outside, registered on both
+# sides; each input group's minimum stands on the top's earliest arrival
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 60.0]
+input_pct = [6.5, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "ctl_*"
+input_pct = [6.5, 60.0]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [6.5, 60.0]
+
+[[timing.port]]
+name = "rd_*"
+input_pct = [1.5, 60.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0.0, 60.0]
 
 # the banks' macros, which the top's bench simulates around the correlator
 [[macro]]

@@ -33,18 +33,22 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set outside [at_mean_arrival clk]
 set budget [expr {0.6 * $period}]
 
+# Each input group's minimum is the top's earliest arrival less the margin
+# that a rebuild of the top can move it, from the specification's Port
+# budgets; the scan inputs keep 0.
+
 # sequencer control and the synchronized reset
-budget_inputs [get_ports {ctl_* rst_n}] $outside $budget
+budget_inputs [get_ports {ctl_* rst_n}] $outside $budget 65
 
 # read request and read data
 budget_outputs [get_ports {rq_valid rq_user* rq_subband*}] $outside $budget
-budget_inputs [get_ports {rd_valid rd_sig* rd_norm*}] $outside $budget
+budget_inputs [get_ports {rd_valid rd_sig* rd_norm*}] $outside $budget 15
 
 # derate out
 budget_outputs [get_ports {dr_valid dr_user* dr_step* dr_exclude dr_last}] $outside $budget
 
 # scan chains; test_mode has no load in a partition
-budget_inputs [get_ports {scan_in* test_mode}] $outside $budget
+budget_inputs [get_ports {scan_in* test_mode}] $outside $budget 0
 budget_outputs [get_ports scan_out*] $outside $budget
 
 # In functional mode scan_en is held low, so no register captures scan_in

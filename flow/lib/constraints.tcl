@@ -10,13 +10,14 @@ proc constraint_mode {} {
 }
 
 # Input and output budgets: the share of the period that lies outside the
-# level, from the mean clock arrival at its registers.
-proc budget_inputs {ports outside budget} {
+# level, from the mean clock arrival at its registers, and an input's
+# earliest arrival.
+proc budget_inputs {ports outside budget {early 0}} {
   if {![llength $ports]} {
     error "an input budget names no port"
   }
   set_input_delay {*}$outside -max $budget $ports
-  set_input_delay {*}$outside -min 0 $ports
+  set_input_delay {*}$outside -min $early $ports
 }
 
 proc budget_outputs {ports outside budget} {

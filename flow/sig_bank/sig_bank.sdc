@@ -35,27 +35,31 @@ set_timing_derate -late -cell_delay 1.10 $srams
 set outside [at_mean_arrival clk]
 set budget [expr {0.6 * $period}]
 
+# Each input group's minimum is the top's earliest arrival less the margin
+# that a rebuild of the top can move it, from the specification's Port
+# budgets; the scan inputs keep 0.
+
 # csi write
-budget_inputs [get_ports {wr_valid wr_user* wr_subband* wr_rate* wr_sig*}] $outside $budget
+budget_inputs [get_ports {wr_valid wr_user* wr_subband* wr_rate* wr_sig*}] $outside $budget 20
 budget_outputs [get_ports wr_done] $outside $budget
 
 # feedback
-budget_inputs [get_ports {fb_valid fb_user* fb_subband* fb_rate*}] $outside $budget
+budget_inputs [get_ports {fb_valid fb_user* fb_subband* fb_rate*}] $outside $budget 20
 budget_outputs [get_ports fb_done] $outside $budget
 
 # read request and read data
-budget_inputs [get_ports {rq_valid rq_user* rq_subband*}] $outside $budget
+budget_inputs [get_ports {rq_valid rq_user* rq_subband*}] $outside $budget 55
 budget_outputs [get_ports {rd_valid rd_sig* rd_norm*}] $outside $budget
 
 # derate in, metric out
-budget_inputs [get_ports {dr_valid dr_user* dr_step* dr_exclude dr_last}] $outside $budget
+budget_inputs [get_ports {dr_valid dr_user* dr_step* dr_exclude dr_last}] $outside $budget 60
 budget_outputs [get_ports {mt_valid mt_hit mt_user* mt_metric* mt_last}] $outside $budget
 
 # sequencer control and the synchronized reset
-budget_inputs [get_ports {ctl_* rst_n}] $outside $budget
+budget_inputs [get_ports {ctl_* rst_n}] $outside $budget 20
 
 # scan chains; test_mode has no load in a partition
-budget_inputs [get_ports {scan_in* test_mode}] $outside $budget
+budget_inputs [get_ports {scan_in* test_mode}] $outside $budget 0
 budget_outputs [get_ports scan_out*] $outside $budget
 
 # In functional mode scan_en is held low, so no register captures scan_in

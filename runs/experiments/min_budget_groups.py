@@ -29,7 +29,8 @@ def group(port):
 
 def latency_ps(corner):
     pins = {}
-    with open(f'build/mus_top/reports/final_{corner}.latency') as report:
+    pattern = sys.argv[2] if len(sys.argv) > 2 else 'build/mus_top/reports/final_{corner}.latency'
+    with open(pattern.format(corner=corner)) as report:
         for line in report:
             match = re.match(r'(u_\w+)/clk \(clk\)\s+' + corner + r'\s+([0-9.]+)', line)
             if match:
