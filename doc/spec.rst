@@ -793,6 +793,19 @@ chains of at most 262, the correlator's chains hold 230 and the top's 266.
 The synchronizer stages of ``rst_sync_n``, ``axi_rst_sync_n`` and
 ``axi_rst_clk_n`` are not scanned. The macros are not tested by scan.
 
+The chains are stitched first by location, once the flip-flops are placed,
+and again once the clock tree is built, when each flip-flop's clock leaf and
+latency are known. In the final order the flip-flops of one clock leaf follow
+each other in nearest-neighbour order, and the leaves come in falling order of
+their mean latency at FF, so that a scan link is captured no later than it
+launches and needs no hold buffer. Among the leaves whose latency lies within
+5 ps of the latest one left, the nearest comes next, which keeps the links
+between leaves short. The 5 ps follow from the scan flip-flop at FF, which
+gives at least 35 ps from ``CLK`` to ``QN`` and asks up to 7 ps of hold at
+``SI``. With the early derate of 0.95 and the hold uncertainty of 10 ps, a
+link between flip-flops clocked together holds by about 16 ps, of which the
+flow's hold margin takes 10 ps. Each chain keeps its ports and its length.
+
 Scan ports in functional mode
 -----------------------------
 
@@ -1025,8 +1038,9 @@ partition's port register and by a top station. The cycle of 1,000 ps is
 split into 600 ps outside the partition and 400 ps inside, taken from the mean
 clock arrival at the partition's registers. Each partition's constraints
 therefore give every port group an input or output delay of 600 ps (60% of
-the period, 6.0 ns in shift mode) with a minimum of 0. The groups and their
-ports are listed in "flycatcher-mus integration notes", section Port budgets.
+the period, 6.0 ns in shift mode). The minimum of each input group is given
+below, and every output's minimum is 0. The groups and their ports are listed
+in "flycatcher-mus integration notes", section Port budgets.
 The inside share covers a port register within about 40 um of its pin. The
 outside share covers a station's clock-to-output and up to about 150 um of
 repeated row wire, together with the skew left after insertion-delay
@@ -1036,10 +1050,78 @@ mirroring, each with its cluster centred on its inner edge and its station
 beside it, so no context has a longer hop and the same budgets hold in all
 four. The 30 ps setup uncertainty and the derates apply on each side.
 
-The minimum of 0 makes each side meet hold on its own, which pads paths that
+A minimum of 0 would make each side meet hold on its own, and pad paths that
 the other side already meets (for example a hold chain of 368 ps on a bank
-scan input, run top-run3). Budgets from the top's real minimum arrival are
-not yet applied.
+scan input, run top-run3). Each input group's minimum therefore stands on
+the earliest arrival that the top gives it, read on the routed top with the
+partitions' views and the top's extraction, at every pin of the group, in
+each of the four bank contexts, in both modes and at SS and FF, against the
+mean clock arrival at the partition's registers
+(runs/experiments/min_arrival.tcl). FF gives the least in every group. Two
+builds of the top were read, release-2 and the development build dev-1, whose
+clock tree, scan order and hold repair were built anew, and dev-1's arrivals
+lie 8.9 to 55.7 ps earlier. Each minimum is the least of the two builds, less
+a margin of 10 ps, rounded down to 5 ps. The margin is not yet a measured
+figure, since no two builds of one flow have been compared, and flat timing
+checks every minimum in the release run. The minimums count from the
+reference register's early clock, which lies 8 to 11 ps ahead of the mean,
+so each promise holds that much more than its figure.
+
+.. list-table:: Minimum input delay of each partition input group (ps)
+   :header-rows: 1
+
+   * - level
+     - group
+     - earliest at FF, release-2 / dev-1
+     - minimum
+   * - ``sig_bank``
+     - CSI write
+     - 57.5 / 32.2
+     - 20
+   * - ``sig_bank``
+     - feedback
+     - 76.1 / 49.8
+     - 20
+   * - ``sig_bank``
+     - read request
+     - 123.2 / 67.5
+     - 55
+   * - ``sig_bank``
+     - derate in
+     - 83.0 / 74.1
+     - 60
+   * - ``sig_bank``
+     - control and reset
+     - 55.3 / 32.8
+     - 20
+   * - ``sig_bank``
+     - scan
+     - 63.5 / 21.1
+     - 0
+   * - ``correlator``
+     - control and reset
+     - 115.5 / 75.3
+     - 65
+   * - ``correlator``
+     - read data
+     - 46.1 / 27.7
+     - 15
+   * - ``correlator``
+     - scan
+     - 63.6 / 11.2
+     - 0
+
+The feedback inputs share the top's nets with the CSI write inputs (user,
+subband and rate), so they take the CSI write group's minimum. The scan
+inputs come straight from the top's own ``scan_in`` ports, whose arrival
+rests on the top's choice of reference register, so their minimum stays 0.
+``test_mode`` has no load in a partition. The typical corner is not timed
+for hold, and lies between SS and FF. Flat timing fails a group whose
+earliest arrival in any context, mode or corner falls below its minimum
+("flycatcher-mus integration notes", section Port budgets). A minimum
+changes no setup check, and the partitions' timing views carry each input's
+true hold requirement whatever its minimum, so the top's hold repair and
+flat timing still judge hold at every pin.
 
 The mean clock arrival is that of the level's own registers, with the
 partitions counted as blocks, and a budget counts from the register whose
@@ -1058,6 +1140,70 @@ on-chip variation ("flycatcher-mus integration notes", section Timing
 views). Flat timing over both levels judges the split, and its worst slack
 for each port group in each placed context is given in the integration
 notes.
+
+Hold margins
+------------
+
+Each hold repair works to a margin above 0 ps at FF, which covers what the
+parasitics that it reads miss. The loss is measured on one routed database
+of each level (scripts/hold_correlation.tcl): every endpoint within 40 ps of
+hold once extracted is timed on placement estimates, on global-route
+estimates and on the extraction, and the losses of the endpoints that the
+estimate put within 25 ps of hold are the ones that a margin must cover. A
+stage that a routed change on extracted parasitics follows covers the first
+percentile of that loss and leaves the rest to the change. A last stage
+covers the largest loss and the difference between flat timing and the
+level timed alone.
+
+.. list-table:: Hold margins (losses from dev-1, ps)
+   :header-rows: 1
+
+   * - level and stage
+     - parasitics
+     - loss near hold, worst / first percentile
+     - margin
+   * - ``sig_bank``, clock tree
+     - placement
+     - 11.2 / 4.2
+     - 5
+   * - ``sig_bank``, global route
+     - global route
+     - 9.0 / 4.3
+     - 5
+   * - ``sig_bank``, routed change
+     - extracted
+     - flat less alone 1.0, sign-off less flow 0.3 (release-3)
+     - 5
+   * - ``correlator``, clock tree
+     - placement
+     - 7.7 / 2.7
+     - 5
+   * - ``correlator``, global route (last)
+     - global route
+     - 5.2 / 2.9, flat less alone 0.4 (release-3)
+     - 10
+   * - ``mus_top``, clock tree
+     - placement
+     - 28.3 / 13.0
+     - 15
+   * - ``mus_top``, global route
+     - global route
+     - 35.6 / 9.5
+     - 10
+   * - ``mus_top``, hold stages
+     - placement
+     - 28.3 / 13.0
+     - 15
+   * - ``mus_top``, routed changes
+     - extracted
+     - flat less views 1.2, sign-off less flow 2.1 (release-3)
+     - 5
+
+Each margin is rounded up to 5 ps. The correlator has no routed change, so
+its global-route stage covers its largest loss with the flat difference
+(5.6 ps), and keeps 10 ps, since the bank's largest loss on the same
+estimates is 9.0 ps. A routed change reads the extraction itself, so its
+margin covers only what sign-off and flat timing read beyond it.
 
 Read-latency budget
 -------------------

@@ -100,7 +100,7 @@ skip_axi_hold
 # keep the crowded row clear.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 free_hold_buffers
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 40 -verbose} message]} {
   puts "hold repair stopped: $message"
 }
 buffer_inputs BUFx4_ASAP7_75t_R

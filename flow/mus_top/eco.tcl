@@ -2,6 +2,7 @@ source flow/mus_top/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/eco.tcl
 source flow/lib/eco_neighbours.tcl
+source flow/lib/route.tcl
 
 # Hold on the routed top at the fast corner alone, with the partitions' fast
 # views and the extracted parasitics (flow/eco_extract.tcl), in shift and
@@ -115,6 +116,6 @@ foreach mode {shift func} {
   set SIGNOFF_MODE $mode
   read_sdc flow/$level/$level.sdc
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose
 }
 close_routed_change $level $top_layer eco $before $changed

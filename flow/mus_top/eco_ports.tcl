@@ -2,6 +2,7 @@ source flow/mus_top/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/eco.tcl
 source flow/lib/eco_neighbours.tcl
+source flow/lib/route.tcl
 
 # Hold from the top's input ports in shift mode at the fast corner alone, on
 # the extracted parasitics of the setup change, against the reference
@@ -36,7 +37,7 @@ foreach key [array names ::clock_arrival::chosen] {
 
 set before [instance_masters]
 global_route -start_incremental
-repair_timing -hold -hold_margin 8 -max_buffer_percent 1 -verbose
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
 puts [format "mus_top eco_ports: worst hold slack %.1f ps in shift mode at %s" [worst_slack -min] $corner]
 
 close_routed_change $level $top_layer eco_ports $before {}

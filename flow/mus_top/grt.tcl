@@ -16,7 +16,7 @@ report_stage $level grt_initial
 
 # Hold repair may stop at its buffer cap, as it does at the tree stage; the
 # incremental routes are then closed here.
-if {[catch {repair_on_global_routes $level 25 5} message]} {
+if {[catch {repair_on_global_routes $level 25 10} message]} {
   puts "repair on global routes stopped: $message"
   detailed_placement
   global_route -end_incremental -congestion_report_file build/$level/reports/congestion_timing.rpt

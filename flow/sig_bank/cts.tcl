@@ -28,7 +28,7 @@ report_stage $level cts_tree
 
 # setup and hold repair
 free_scan_enable
-repair_both_corners 30 10
+repair_both_corners 30 5
 buffer_inputs BUFx4_ASAP7_75t_R
 detailed_placement
 

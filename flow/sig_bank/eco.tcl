@@ -35,10 +35,9 @@ global_route -start_incremental
 # is split.
 set changed [split_slow_clock_leaves 50]
 
-# Hold at the fast corner with 6 ps of margin on extracted parasitics:
-# sign-off found 2.2 ps on the flow's estimates, and a bank's hold reads a
-# few ps worse in flat timing than alone.
-repair_timing -hold -hold_margin 6 -verbose
+# hold at the fast corner on extracted parasitics, to the margin of the
+# specification's Hold margins
+repair_timing -hold -hold_margin 5 -verbose
 place_new_cells $before
 
 # The last markers of the route stand at the capture channel's mouth, next

@@ -12,7 +12,7 @@ free_scan_enable
 estimate_parasitics -global_routing
 report_stage $level grt_initial
 
-repair_on_global_routes $level 35 10
+repair_on_global_routes $level 35 5
 report_insertion_delay build/$level/reports/grt.insertion
 report_stage $level grt
 save_stage $level grt
