@@ -59,13 +59,25 @@ What stands:
 - Not checked in full: the top's DRC samples 125 of 624 windows; the SRAM
   models are typical only, so slack through a macro is an estimate; the
   sign-off command times the top on the partitions' views, and flat timing
-  is the project's own check. The top's tree reaches bank 1's clock pin at
-  up to 69.4 ps at SS (top-run5, whose top release-2 and release-3
-  repeat), above the 65 ps at which the views are measured; flat timing
-  judges that copy. The partitions' constraints still time `scan_in`
-  for setup in functional mode and give every port a minimum budget of 0;
-  budgets from the top's earliest arrival were tried to global route only
-  (runs/runs.rst, Minimum input budgets).
+  is the project's own check.
+
+**The commits after 0ae7b88 are not yet a release.** They recover hold
+buffers for release 1.3: the partitions' input groups take minimum input
+delays from the top's earliest arrival, the scan chains are stitched again
+on the built clock tree at every level, every hold stage chooses its
+reference register on its own parasitics and repairs to a margin derived in
+the specification, and the partitions share the top's functional-mode
+exception from `scan_in`. Flat timing now fails an input group that arrives
+before its minimum, and the clock report fails a partition clock port
+outside the 15 to 75 ps at which the views are now measured. One development
+build, dev-1, which stands at no single commit, took the bank from 1,387
+hold buffers to 456 and the correlator from 505 to 301, both signed off but
+for the figures that only a release run records, and the top to 1,447 after
+its hold change; its top's later routed changes ended with router markers,
+which the flow now reroutes (runs/runs.rst, Hold-buffer recovery). The new
+own checks, the clock report's new items and the budgets set after dev-1
+have not yet run on a final top. Every figure below is release-3's, at
+0ae7b88, until a release run at one commit replaces it.
 
 ## Targets and results
 
@@ -103,5 +115,7 @@ holds every generated file and may be a link to a cache folder.
 | `make handoff` | after `make signoff`: GDS, LEF, late and early Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for every level, the pin order and the flat timing report, in build/handoff |
 | `make pictures` | the final layout of every level and the west end of the top's row |
 | `make bench` | the testbench on the RTL through the sign-off command |
+| `LEVEL=... STAGE=... openroad -exit -no_init scripts/hold_buffers.tcl` | hold buffers of a level's database by cause |
+| `LEVEL=... DB=... SPEF=... NUM_CORES=4 openroad -exit -no_init scripts/hold_correlation.tcl` | hold slack lost between the flow's estimates and the extraction, endpoint by endpoint |
 
 CI runs `bash .ci/run`, which calls `make ci`.
