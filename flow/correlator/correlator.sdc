@@ -53,7 +53,7 @@ budget_outputs [get_ports scan_out*] $outside $budget
 
 # In functional mode scan_en is held low, so no register captures scan_in
 # and its setup is not checked. The testbench asserts scan_en low in every
-# functional run.
-if {!$shift} {
+# functional run. Before the chains are stitched scan_in reaches nothing.
+if {!$shift && [scan_inputs_stitched]} {
   set_false_path -setup -from [get_ports scan_in*]
 }

@@ -27,3 +27,15 @@ proc budget_outputs {ports outside budget} {
   set_output_delay {*}$outside -max $budget $ports
   set_output_delay {*}$outside -min 0 $ports
 }
+
+# Whether the scan chains are stitched, so that some scan input has a load:
+# before the scan stage the inputs reach nothing.
+proc scan_inputs_stitched {} {
+  foreach port [get_ports scan_in*] {
+    set net [[[sta::get_port_pin $port] term] net]
+    if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net]]} {
+      return 1
+    }
+  }
+  return 0
+}
