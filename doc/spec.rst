@@ -813,7 +813,9 @@ In functional mode ``scan_en`` is held low, as every level's constraints
 state by case analysis, and so is ``test_mode`` at the top. No register then
 captures ``scan_in``, so the constraints of every level, and flat timing
 with them, check no setup from ``scan_in`` in functional mode
-(``set_false_path -setup -from scan_in*``, functional mode only). Hold from
+(``set_false_path -setup -from scan_in*``, functional mode only, and in a
+partition once its chains are stitched, since before that ``scan_in``
+reaches nothing). Hold from
 ``scan_in`` stays checked. The testbench fails any functional run in which
 ``scan_en`` or ``test_mode`` goes high, and the deliberate fault
 tests/faults/bench_scan_enable_pulse.patch shows it failing.
