@@ -318,7 +318,15 @@ source flow/lib/views.tcl
 set view_least [dict get $view_clock_slew min]
 set view_most [dict get $view_clock_slew max]
 foreach instance {u_bank0 u_bank1 u_bank2 u_bank3 u_corr} {
-  set loads [get_pins -quiet -leaf -of_objects [get_nets -quiet $instance/clk]]
+  set port [get_pins -quiet $instance/clk]
+  set loads {}
+  if {[llength $port] && [[$port term] net] ne "NULL"} {
+    foreach pin [get_pins -quiet -of_objects [[$port term] net] -filter "direction == input"] {
+      if {[$pin is_leaf]} {
+        lappend loads $pin
+      }
+    }
+  }
   if {![llength $loads]} {
     lappend problems "no cell on the clock port of $instance"
     continue
