@@ -73,10 +73,13 @@ outside the 15 to 75 ps at which the views are now measured. One development
 build, dev-1, which stands at no single commit, took the bank from 1,387
 hold buffers to 456 and the correlator from 505 to 301, both signed off but
 for the figures that only a release run records, and the top to 1,447 after
-its hold change; its top's later routed changes ended with router markers,
-which the flow now reroutes (runs/runs.rst, Hold-buffer recovery). The new
-own checks, the clock report's new items and the budgets set after dev-1
-have not yet run on a final top. Every figure below is release-3's, at
+its hold change. Its top's later routed changes met DRT-1231 at one pin on
+every retry, rerouted most of the top and ended with router markers, so
+dev-1 has no final top (runs/runs.rst, Hold-buffer recovery). The flow now
+reroutes the nets near such markers, but the retry itself is open. The
+minimum-budget check of flat timing has run only on the synthesized
+netlists, and the clock report's new items, the derived hold margins and the
+budgets set after dev-1 have not run on a final top. Every figure below is release-3's, at
 0ae7b88, until a release run at one commit replaces it.
 
 ## Targets and results
