@@ -28,20 +28,20 @@ build/mus_top/route.odb: $(call hash,build/mus_top/hold.odb flow/mus_top/route.t
 	$(call run_top,route,route)
 
 # hold on the routed top, on its extracted parasitics
-build/mus_top/eco.odb: $(call hash,build/mus_top/route.odb flow/eco_extract.tcl flow/mus_top/eco.tcl flow/lib/eco_neighbours.tcl flow/lib/route.tcl \
+build/mus_top/eco.odb: $(call hash,build/mus_top/route.odb flow/eco_extract.tcl flow/mus_top/eco.tcl flow/lib/eco_neighbours.tcl \
   flow/lib/eco.tcl $(TOP_LIB) $(TOP_VIEWS))
 	$(call run_openroad,mus_top,flow/eco_extract.tcl,eco_extract,NUM_CORES=$(TOP_THREADS))
 	$(call run_top,eco,eco)
 
 # setup on the routed top after the hold change, on its extracted parasitics
 build/mus_top/eco_setup.odb: $(call hash,build/mus_top/eco.odb flow/mus_top/eco_setup_extract.tcl \
-  flow/mus_top/eco_setup.tcl flow/lib/eco_neighbours.tcl flow/lib/route.tcl flow/lib/eco.tcl $(TOP_LIB) $(TOP_VIEWS))
+  flow/mus_top/eco_setup.tcl flow/lib/eco_neighbours.tcl flow/lib/eco.tcl $(TOP_LIB) $(TOP_VIEWS))
 	$(call run_openroad,mus_top,flow/mus_top/eco_setup_extract.tcl,eco_setup_extract,NUM_CORES=$(TOP_THREADS))
 	$(call run_top,eco_setup,eco_setup)
 
 # hold from the ports in shift mode, against the hand-off constraints' reference register
 build/mus_top/eco_ports.odb: $(call hash,build/mus_top/eco_setup.odb flow/mus_top/eco_ports_extract.tcl \
-  flow/mus_top/eco_ports.tcl flow/lib/eco_neighbours.tcl flow/lib/route.tcl flow/lib/eco.tcl $(TOP_LIB) $(TOP_VIEWS))
+  flow/mus_top/eco_ports.tcl flow/lib/eco_neighbours.tcl flow/lib/eco.tcl $(TOP_LIB) $(TOP_VIEWS))
 	$(call run_openroad,mus_top,flow/mus_top/eco_ports_extract.tcl,eco_ports_extract,NUM_CORES=$(TOP_THREADS))
 	$(call run_top,eco_ports,eco_ports)
 

@@ -92,9 +92,7 @@ proc route_change {level top_layer iterations retries} {
 
 # The close of a routed change: new and moved cells placed, the wires of
 # their nets, of their neighbours and of the given nets taken up, routed
-# again, and the stage saved. Markers that outlast the route are treated as
-# at the route stage (flow/lib/route.tcl): a top change that met DRT-1231
-# ended with 152 of them in the crowded west row (dev-1).
+# again, and the stage saved.
 proc close_routed_change {level top_layer stage before nets} {
   puts "[pad_changed_cells $before] new cells padded by a site"
   place_new_cells $before
@@ -107,7 +105,6 @@ proc close_routed_change {level top_layer stage before nets} {
   }
   global_route -end_incremental -congestion_report_file build/$level/reports/congestion_$stage.rpt
   route_change $level $top_layer 15 5
-  reroute_near_markers $level $top_layer 2.0 4 2 build/$level/reports/eco.drc
   save_stage $level $stage
 }
 

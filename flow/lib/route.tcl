@@ -46,10 +46,8 @@ proc nets_near_markers {report margin} {
 # grid narrows a crowded channel, and outlast dozens of full iterations. The
 # nets there lose their wires and are routed again in a few iterations, in
 # up to the given number of rounds.
-proc reroute_near_markers {level top_layer margin iterations rounds {report ""}} {
-  if {$report eq ""} {
-    set report build/$level/reports/route.drc
-  }
+proc reroute_near_markers {level top_layer margin iterations rounds} {
+  set report build/$level/reports/route.drc
   for {set round 1} {$round <= $rounds} {incr round} {
     set nets [nets_near_markers $report $margin]
     if {![llength $nets]} {

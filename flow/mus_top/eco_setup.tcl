@@ -2,7 +2,6 @@ source flow/mus_top/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/eco.tcl
 source flow/lib/eco_neighbours.tcl
-source flow/lib/route.tcl
 
 # Setup on the routed top at the slow corner alone, on the extracted
 # parasitics of the hold change. The ingress read pointer fans out to every
