@@ -75,9 +75,9 @@ hold buffers to 456 and the correlator from 505 to 301, both signed off but
 for the figures that only a release run records, and the top to 1,447 after
 its hold change. Its top's later routed changes met DRT-1231 at one pin on
 every retry, rerouted most of the top and ended with router markers, so
-dev-1 has no final top (runs/runs.rst, Hold-buffer recovery). The flow now
-reroutes the nets near such markers, but in dev-1 that took 4,125 nets and
-had not converged when it was stopped, and the retry itself is open. The
+dev-1 has no final top (runs/runs.rst, Hold-buffer recovery). A reroute of
+the nets near those markers took 4,125 nets and had not converged when it
+was stopped, so it was taken out again, and the retry itself is open. The
 minimum-budget check of flat timing has run only on the synthesized
 netlists, and the clock report's new items, the derived hold margins and the
 budgets set after dev-1 have not run on a final top. Every figure below is release-3's, at
