@@ -2,7 +2,6 @@ source flow/mus_top/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/eco.tcl
 source flow/lib/eco_neighbours.tcl
-source flow/lib/route.tcl
 
 # Hold on the routed top at the fast corner alone, with the partitions' fast
 # views and the extracted parasitics (flow/eco_extract.tcl), in shift and

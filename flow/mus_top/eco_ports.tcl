@@ -2,7 +2,6 @@ source flow/mus_top/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/eco.tcl
 source flow/lib/eco_neighbours.tcl
-source flow/lib/route.tcl
 
 # Hold from the top's input ports in shift mode at the fast corner alone, on
 # the extracted parasitics of the setup change, against the reference
