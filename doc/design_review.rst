@@ -307,8 +307,10 @@ interface" or "flycatcher-mus integration notes".
      - Flat timing fails a group whose earliest arrival falls below its
        minimum in any context, mode or corner, and the hold-buffer count
        gives the top's buffers at partition inputs.
-     - flat timing (dev-1), the fault tests/faults/flat_timing_budget_raised.patch,
-       scripts/hold_buffers.tcl (0 at partition inputs in dev-1)
+     - flat timing's minimum-budget table and the fault
+       tests/faults/flat_timing_budget_raised.patch (neither run on a final
+       top yet), scripts/hold_buffers.tcl (0 at partition inputs in dev-1's
+       top after its hold change)
    * - DR-27
      - ``fb_user``, ``fb_subband`` and ``fb_rate`` are the same top nets as
        ``wr_user``, ``wr_subband`` and ``wr_sig[23:0]``, so one driver had
