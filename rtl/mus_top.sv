@@ -56,6 +56,7 @@ module mus_top (
   logic              divider_hold;
   logic              core_write_block;
   logic              start_enable;
+  logic              axi_regs_live;
 
   logic              start_pulse;
   logic [11:0]       axi_min_metric;
@@ -146,6 +147,7 @@ module mus_top (
     .axi_rst_logic_n  (axi_rst_logic_n),
     .divider_hold     (divider_hold),
     .core_write_block (core_write_block),
+    .axi_regs_live    (axi_regs_live),
     .start_enable     (start_enable)
   );
 
@@ -186,6 +188,7 @@ module mus_top (
     .clk            (clk),
     .scan_en        (scan_en),
     .pass_busy      (pass_busy),
+    .axi_regs_live  (axi_regs_live),
     .axi_min_metric (axi_min_metric),
     .axi_pf_shift   (axi_pf_shift),
     .axi_avg_init   (axi_avg_init),

@@ -2,6 +2,7 @@ module top_config (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         pass_busy,
+  input  logic         axi_regs_live,
 
   input  logic [11:0]  axi_min_metric,
   input  logic [3:0]   axi_pf_shift,
@@ -14,6 +15,11 @@ module top_config (
   output logic [127:0] mask
 );
 
+  // the reset values of the AXI registers (top_axi)
+  localparam logic [11:0] MIN_METRIC_RESET = 12'hE00;
+  localparam logic [3:0]  PF_SHIFT_RESET   = 4'd7;
+  localparam logic [27:0] AVG_INIT_RESET   = 28'h100;
+
   logic copy_clk;
 
   // core copy, frozen while a pass runs
@@ -24,11 +30,24 @@ module top_config (
     .gated_clk   (copy_clk)
   );
 
+  // While the AXI registers are in reset, the copy takes their reset values,
+  // so that no CSI or feedback write uses contents from before the reset: the
+  // AXI registers themselves are cleared only once axi_clk runs.
+  // axi_regs_live is the view of the AXI reset that START is taken with
+  // (top_reset), so a pass whose START is taken gets the registers as they
+  // were before any AXI reset.
   always_ff @(posedge copy_clk) begin
-    min_metric <= axi_min_metric;
-    pf_shift   <= axi_pf_shift;
-    avg_init   <= axi_avg_init;
-    mask       <= axi_mask;
+    if (!axi_regs_live) begin
+      min_metric <= MIN_METRIC_RESET;
+      pf_shift   <= PF_SHIFT_RESET;
+      avg_init   <= AVG_INIT_RESET;
+      mask       <= '0;
+    end else begin
+      min_metric <= axi_min_metric;
+      pf_shift   <= axi_pf_shift;
+      avg_init   <= axi_avg_init;
+      mask       <= axi_mask;
+    end
   end
 
 endmodule

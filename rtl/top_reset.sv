@@ -10,6 +10,7 @@ module top_reset (
   output logic axi_rst_logic_n,
   output logic divider_hold,
   output logic core_write_block,
+  output logic axi_regs_live,
   output logic start_enable
 );
 
@@ -92,5 +93,8 @@ module top_reset (
   end
 
   assign start_enable = axi_live_q & axi_logic_sample_q;
+
+  // the AXI registers out of reset, one cycle late, for the core's copy
+  assign axi_regs_live = axi_logic_sample_q;
 
 endmodule

@@ -46,6 +46,7 @@ module top_sequencer (
   state_t      state_q;
   logic        start_sample_q;
   logic        start_prev_q;
+  logic [2:0]  busy_history_q;
   logic        res_valid_q;
   logic [2:0]  layer_q;
 
@@ -73,8 +74,23 @@ module top_sequencer (
     end
   end
 
+  // A START write is accepted at an axi_clk edge, and its pulse is taken here
+  // at the fourth clk edge after it: one axi_clk cycle in top_axi and the two
+  // stages above. busy_history_q[2] is the pass state after the accepting
+  // edge, so a START accepted while a pass runs is ignored even if the pass
+  // ends before its pulse arrives, and one accepted at or after the edge that
+  // accepts the result of subband 7 starts a new pass.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      busy_history_q <= 3'd0;
+    end else begin
+      busy_history_q <= {busy_history_q[1:0], pass_busy};
+    end
+  end
+
   // decisions
-  assign start_take    = (state_q == IDLE) & start_sample_q & ~start_prev_q & start_enable;
+  assign start_take    = (state_q == IDLE) & ~busy_history_q[2] & start_sample_q & ~start_prev_q
+                       & start_enable;
   assign result_accept = res_valid_q & res_ready;
   assign setup_issue   = (state_q == PREP) & ingress_empty;
   assign member_found  = (state_q == SELECT) & best_final & best_valid;
