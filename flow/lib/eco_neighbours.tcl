@@ -54,9 +54,12 @@ proc pad_changed_cells {before} {
 }
 
 # Detailed routing of an engineering change. Where the router stops on a pin
-# without an access point (DRT-1231), often on a net that the change did not
-# touch, the nets of that pin's cell lose their wires too and the route
-# starts again, up to the given number of times.
+# without an access point (DRT-1231), often of a cell that the change did not
+# touch, the cell is moved aside: a standing cell whose pin has lost its access
+# points keeps losing them where it stands, and routing its nets again alone
+# met the same pin on every retry. The moved cells are legalised with a free
+# site on either side, their nets lose their wires, and the route starts
+# again, up to the given number of times.
 proc route_change {level top_layer iterations retries} {
   set block [ord::get_db_block]
   for {set attempt 0} {$attempt <= $retries} {incr attempt} {
@@ -72,21 +75,58 @@ proc route_change {level top_layer iterations retries} {
     if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt == $retries} {
       error "detailed route of the change failed: $message"
     }
+
+    set cells {}
     foreach {match pin} $pins {
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       if {$inst eq "NULL"} {
         error "no cell for $pin"
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          puts "no access point at $pin: [$net getName] is routed again"
-        }
-      }
+      lappend cells $inst
     }
     global_route -start_incremental
+    move_cells_aside [lsort -unique $cells] [expr {$attempt + 1}]
     global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
+  }
+}
+
+# Cells moved by distance sites, to the right on odd calls and to the left on
+# even ones, then legalised among standing cells held in place. Their nets
+# lose their wires.
+proc move_cells_aside {cells distance} {
+  set names {}
+  foreach inst $cells {
+    set width [[[$inst getMaster] getSite] getWidth]
+    set shift [expr {($distance % 2 ? 1 : -1) * 2 * $distance * $width}]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus PLACED
+    lappend names [$inst getName]
+  }
+  set_placement_padding -instances [get_cells $names] -left 1 -right 1
+
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    puts "no access point at [$inst getName]: moved to ([um $x], [um $y])"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
   }
 }
 
