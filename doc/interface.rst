@@ -176,7 +176,7 @@ OKAY response.
      - fields
    * - 0x00
      - ``CTRL``
-     - W
+     - W, reads 0
      - 0
      - bit 0 ``START``: writing 1 starts a pass; ignored while a pass runs
    * - 0x04
@@ -201,7 +201,7 @@ OKAY response.
      - RW
      - 0x100
      - bits 27:0, the PF average that a first CSI write gives a user
-       (16.0 at reset); 0 is taken as 1
+       (16.0 at reset); a written 0 reads back 0 and is used as 1
    * - 0x14
      - ``PASS_COUNT``
      - R
@@ -222,17 +222,22 @@ OKAY response.
 ``MIN_METRIC``, ``PF_SHIFT``, ``AVG_INIT`` and the masks live in the AXI
 domain and are reset only by ``axi_rst_n``. The core keeps its own copy of
 them. The copy follows the registers while no pass runs and is frozen from
-the cycle in which a pass starts until it ends, so register writes and an
-AXI reset during a pass take effect for the next one. While no pass runs, a
-register write reaches the copy within 4 ``clk`` cycles after its write
-response. A CSI or feedback write uses the ``AVG_INIT`` or ``PF_SHIFT`` of the
-copy at the edge at which it is accepted, even if it reaches the macros after
-the pass has ended.
+the edge that accepts ``START`` until the pass ends, so register writes and an
+AXI reset during a pass take effect for the next one. A register write
+accepted before ``START`` is used by the pass that it starts, and one accepted
+after it by the next pass. The core takes ``START``, and ``BUSY`` is set,
+within 8 ``clk`` cycles of that edge. While no pass runs, the copy holds the
+reset values from 8 ``clk`` cycles after ``axi_rst_n`` is asserted alone, and
+a CSI or feedback write accepted before then may use either value. A CSI or
+feedback write uses the ``AVG_INIT`` or ``PF_SHIFT`` of the copy at the edge at
+which it is accepted, even if it reaches the macros after the pass has ended.
 
-``BUSY`` and ``DONE`` are read from the core through a synchronous crossing
-and lag the core by up to three ``axi_clk`` cycles. A ``STATUS`` read that
+``STATUS`` and ``PASS_COUNT`` return the state of the core at most three
+``axi_clk`` cycles before ``s_axi_rvalid`` rises. A ``STATUS`` read that
 follows the response to a ``START`` write may therefore still show ``BUSY``
-clear. ``DONE`` is cleared by a core reset and by an accepted ``START``.
+clear. ``DONE`` is cleared by a core reset and by an accepted ``START``. A read
+accepted at or before the edge that accepts a write to its register returns
+the value from before that write.
 
 Operation
 =========
@@ -288,8 +293,9 @@ outcome is correct. Each later subband uses every write accepted up to and
 including the edge at which the previous result is accepted; ``csi_ready`` and
 ``fb_ready`` are low in the cycle after that edge. Before a subband starts,
 the ingress queue is drained into the macros, with ``csi_ready`` and
-``fb_ready`` low, so a subband can start up to about 40 cycles after the
-previous result has been accepted.
+``fb_ready`` low, so a subband can start up to 64 cycles after the previous
+result has been accepted, because a CSI write holds its bank for 16 cycles
+and up to four writes can wait for one bank.
 
 The reported metric of a layer is the metric with which its user was picked:
 the base metric for layer 0, base plus running derate for later layers.
@@ -379,8 +385,8 @@ Meeting requests
    * - CSI and feedback accepted in the same cycle
      - the CSI write is ordered first
    * - ``START`` while a pass runs
-     - ignored, with an OKAY response; a ``START`` accepted after the edge
-       that accepts the result of subband 7 starts a new pass
+     - ignored, with an OKAY response; a ``START`` accepted at or after the
+       edge that accepts the result of subband 7 starts a new pass
    * - ``START`` accepted while ``rst_n`` is asserted
      - discarded
    * - an AXI reset asserted within 2 ``clk`` cycles after a ``START`` write
@@ -430,7 +436,9 @@ registers, and stay low until the logic behind them has left reset.
      - as both above
 
 After a release, the first transfer can be made in the first cycle in which
-the port shows ready. ``START`` is never taken from an AXI register that has
+the port shows ready. ``csi_ready`` and ``fb_ready`` rise at the fifth ``clk``
+edge after ``rst_n`` is released, and the AXI port shows ready to a waiting
+transfer within 20 ``clk`` cycles after the end of its reset or hold. ``START`` is never taken from an AXI register that has
 not been cleared since power-up: after both resets, no pass starts until
 software writes ``START``.
 

@@ -169,7 +169,8 @@ budget as a data input. Cycle numbers count rising edges of ``clk``.
    * - ``ctl_start``, ``ctl_subband``, ``ctl_member``
      - in
      - 1, 3, 7
-     - one-cycle pulse that runs one layer against the newest member
+     - one-cycle pulse that runs one layer against the newest member;
+       ``ctl_subband`` and ``ctl_member`` are read only with ``ctl_start``
    * - ``rq_valid``, ``rq_user``, ``rq_subband``
      - out
      - 1, 7, 3
@@ -181,7 +182,9 @@ budget as a data input. Cycle numbers count rising edges of ``clk``.
    * - ``dr_valid``, ``dr_user``, ``dr_step``, ``dr_exclude``, ``dr_last``
      - out
      - 1, 7, 12, 1, 1
-     - derate step of one candidate
+     - derate step of one candidate; ``dr_step`` is free when ``dr_exclude``
+       is set, and for a candidate whose stored norm is not that of its
+       signature (an entry never written)
 
 ``rq_user`` and ``rq_subband`` are undefined while ``rq_valid`` is low, and
 every receiver of a request looks at them only with ``rq_valid``.
@@ -357,8 +360,9 @@ result only after its own writes have been taken cannot deadlock the engine.
 accepted, or after the core takes ``START`` for subband 0. It closes the
 ingress, drains the queue into the banks, and sends ``ctl_setup`` once every
 bank has reported its last write done. A subband therefore uses each accepted
-write whole or not at all. With four queue entries to one bank, ``PREP`` lasts
-at most about 40 cycles.
+write whole or not at all. ``PREP`` lasts at most 64 cycles, because a CSI
+write holds its bank for 16 cycles while the bank forms the norm, and up to
+four writes can wait for one bank.
 
 Floorplan
 =========
@@ -888,7 +892,7 @@ Pass time
 ---------
 
 A pass takes about ``8 x (P + S + 7 x (128 x 16/LANES + T))`` cycles. ``P`` is
-the ``PREP`` drain, 0 without write traffic and at most about 40. ``S`` is the
+the ``PREP`` drain, 0 without write traffic and at most 64. ``S`` is the
 setup time from ``ctl_setup`` to the first member's data at the correlator,
 about 55 cycles. ``T`` is the tail of a layer from the last request to the
 next member's data, about 45 cycles. ``res_ready`` is taken as high.
@@ -898,7 +902,7 @@ next member's data, about 45 cycles. ``res_ready`` is taken as high.
 
    * - lanes
      - cycles, no writes
-     - cycles, ``P`` = 40
+     - cycles, ``P`` = 64
      - margin
    * - 4
      - over 28,672 (the correlation alone)
@@ -906,12 +910,12 @@ next member's data, about 45 cycles. ``res_ready`` is taken as high.
      - none
    * - 8
      - 17,296
-     - 17,616
-     - 2,384 (12%)
+     - 17,808
+     - 2,192 (11%)
    * - 16
      - 10,128
-     - 10,448
-     - 9,552 (48%)
+     - 10,640
+     - 9,360 (47%)
 
 The measured figure is ``pass_cycles`` of the workload run, 16,987 cycles.
 
