@@ -12,6 +12,10 @@ module mus_tb;
   localparam int START_GUARD   = 12;
   localparam int ERROR_LIMIT   = 20;
 
+  // The first write after the resets gives base metric L(65535) - L(0x100) + 256 = 768.
+  localparam int FIRST_RATE     = 65535;
+  localparam int FIRST_FEEDBACK = 4096;
+
   // dut ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
@@ -165,6 +169,12 @@ module mus_tb;
   bit          require_full_layers = 1'b0;
   mus_result_t pass_results [8];
 
+  // START against the acceptance of the subband 7 result
+  bit          end_race = 1'b0;
+  int          end_race_offset = 0;
+  longint      end_race_start = -1;
+  string       stray_start = "";
+
   // status seen by software
   typedef struct {
     longint    cycle;
@@ -186,6 +196,8 @@ module mus_tb;
   int        fb_idle_percent = 0;
   longint    csi_accepted = 0;
   longint    fb_accepted = 0;
+  longint    csi_cycle = 0;
+  longint    fb_cycle = 0;
   longint    same_cycle_pairs = 0;
 
   // result port
@@ -359,6 +371,13 @@ module mus_tb;
     if (csi_fire && fb_fire && sample.csi_user == sample.fb_user && sample.csi_subband == sample.fb_subband)
       same_cycle_pairs++;
 
+    // the result before the AXI write, so that a START at the edge that ends
+    // the pass starts the next one
+    if (sample.res_valid && !pass_active)
+      stray_result();
+    if (res_fire && pass_active)
+      accept_result();
+
     if (b_fire)
       accept_write_response();
     if (r_fire)
@@ -367,11 +386,6 @@ module mus_tb;
       accept_write();
     if (ar_fire)
       accept_read_address();
-
-    if (sample.res_valid && !pass_active)
-      fail("res_valid is high while no pass runs");
-    if (res_fire && pass_active)
-      accept_result();
 
     if (cycle == ready_low_cycle && (sample.csi_ready || sample.fb_ready))
       fail("csi_ready or fb_ready is high in the cycle after a result was accepted");
@@ -477,6 +491,7 @@ module mus_tb;
                sample.csi_subband, pass_active, next_subband, core_config.avg_init, quiet_until);
     model.csi_write(sample.csi_user, sample.csi_subband, sample.csi_rate, sample.csi_sig);
     csi_accepted++;
+    csi_cycle = cycle;
     race_write(sample.csi_subband);
   endfunction
 
@@ -485,6 +500,7 @@ module mus_tb;
       fail("stimulus: feedback accepted while the core copy of the configuration settles");
     model.fb_write(sample.fb_user, sample.fb_subband, sample.fb_rate);
     fb_accepted++;
+    fb_cycle = cycle;
     race_write(sample.fb_subband);
   endfunction
 
@@ -492,6 +508,18 @@ module mus_tb;
   function automatic void race_write(bit [2:0] subband);
     if (pass_active && next_subband == 0 && cycle <= race_until && subband == 0)
       expected.push_back(model.schedule(0));
+  endfunction
+
+  // A pass that a START should not have started is reported once and then
+  // followed like any other, so that the rest of the run still checks.
+  function automatic void stray_result();
+    if (stray_start == "") begin
+      fail("res_valid is high while no pass runs");
+      return;
+    end
+    fail(stray_start);
+    stray_start = "";
+    begin_pass();
   endfunction
 
   function automatic void accept_result();
@@ -636,7 +664,10 @@ module mus_tb;
       mask[8 * b +: 8] = {8{sample.wstrb[b]}};
     value = (register_value(sample.awaddr) & ~mask) | (sample.wdata & mask);
     case (sample.awaddr[7:2])
-      6'h00: if (sample.wstrb[0] && sample.wdata[0]) start_request();
+      6'h00: if (sample.wstrb[0] && sample.wdata[0]) begin
+        end_race_start = cycle;
+        start_request();
+      end
       6'h02: register_config.min_metric = value[11:0];
       6'h03: register_config.pf_shift = value[3:0];
       6'h04: register_config.avg_init = value[27:0];
@@ -660,7 +691,7 @@ module mus_tb;
       starts_ignored++;
       return;
     end
-    if (cycle - pass_end_cycle < START_GUARD)
+    if (cycle - pass_end_cycle < START_GUARD && !end_race)
       fail("stimulus: START too close to the end of the previous pass");
     begin_pass();
   endfunction
@@ -718,6 +749,7 @@ module mus_tb;
     drive_result_ready();
     drive_axi_write();
     drive_axi_read();
+    drive_end_race();
   endfunction
 
   function automatic void drive_csi();
@@ -769,6 +801,24 @@ module mus_tb;
       res_ready = $urandom_range(99) < res_ready_percent;
     else
       res_ready = res_mode == READY_ALWAYS;
+  endfunction
+
+  // The subband 7 result waits until the edge that lies end_race_offset edges
+  // after the START write. Before the write is accepted, its edge is the next
+  // axi_clk edge once valid and ready are both high.
+  function automatic void drive_end_race();
+    longint start_edge;
+
+    if (!end_race || !pass_active || next_subband != 7)
+      return;
+    if (end_race_start >= 0) begin
+      res_ready = cycle + 1 >= end_race_start + end_race_offset;
+    end else if (axi_write_state == 1 && s_axi_awvalid && s_axi_wvalid && s_axi_awready && s_axi_wready) begin
+      start_edge = axi_clk_out ? cycle + 2 : cycle + 1;
+      res_ready = cycle + 1 == start_edge + end_race_offset;
+    end else begin
+      res_ready = 1'b0;
+    end
   endfunction
 
   function automatic void drive_axi_write();
@@ -1012,12 +1062,13 @@ module mus_tb;
 
   // resets
 
-  // a random point of the clock period, away from the rising edge
-  function automatic real random_phase();
+  // a random point of the clock period after a falling edge, away from the
+  // rising edge, with clk low for half 0 and high for half 1
+  function automatic real random_phase(int half = -1);
     real fraction;
 
     fraction = 0.05 + 0.4 * real'($urandom_range(1000)) / 1000.0;
-    if ($urandom_range(1) == 1)
+    if (half == 1 || (half < 0 && $urandom_range(1) == 1))
       fraction = fraction + 0.5;
     return fraction * period;
   endfunction
@@ -1057,9 +1108,15 @@ module mus_tb;
     core_release_edges = 3;
   endfunction
 
+  // With the core in reset as well, the copy holds the reset values by the
+  // time any write can be accepted, so no settling time is allowed for.
   function automatic void axi_reset_asserted();
     axi_abort();
     register_config = reset_config();
+    if (!rst_n) begin
+      core_config = register_config;
+      apply_config(core_config);
+    end
     follow_registers();
     axi_releasing = 1'b0;
   endfunction
@@ -1069,11 +1126,11 @@ module mus_tb;
     axi_release_edges = 0;
   endfunction
 
-  task automatic core_reset(int length);
+  task automatic core_reset(int length, int half = -1);
     longint edges;
 
     @(negedge clk);
-    #(random_phase());
+    #(random_phase(half));
     rst_n = 1'b0;
     core_reset_asserted();
     #(period * 0.01);
@@ -1106,12 +1163,12 @@ module mus_tb;
   endtask
 
   // order 0 releases both together, 1 rst_n first, 2 axi_rst_n first
-  task automatic both_resets(int length, int order, int gap, bit check_stop, bit first_access);
+  task automatic both_resets(int length, int order, int gap, bit check_stop, bit first_access, int half = -1);
     longint edges;
     longint stop_edges;
 
     @(negedge clk);
-    #(random_phase());
+    #(random_phase(half));
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     core_reset_asserted();
@@ -1285,10 +1342,11 @@ module mus_tb;
 
   // core resets of minimum length in mid-traffic and in mid-pass
   task automatic test_core_reset();
-    int        users [$];
-    int        tag;
-    int        read_tag;
-    int        rounds;
+    int         users [$];
+    int         tag;
+    int         read_tag;
+    int         rounds;
+    bit [255:0] sig;
 
     cycle_limit = 40000;
     users = '{3, 40, 77, 110};
@@ -1360,12 +1418,18 @@ module mus_tb;
     for (int s = 0; s < 8; s++)
       if (pass_results[s].layer_valid != ((s == 2 || s == 5) ? 8'h01 : 8'h00))
         fail($sformatf("after the core reset subband %0d shows layers %b", s, pass_results[s].layer_valid));
+
+    // the core copy of AVG_INIT and PF_SHIFT survives a core reset alone
+    sig = signatures::make_random(60);
+    for (int half = 0; half < 2; half++)
+      first_write_after_core_reset(half, sig);
   endtask
 
   // one AXI reset for each stage of a transfer and each clk cycle after it
   task automatic axi_reset_stage(int stage, int offset);
     int        tag;
     bit [31:0] data;
+    bit        started;
 
     case (stage)
       0: begin
@@ -1410,8 +1474,12 @@ module mus_tb;
     if (axi_data[tag] != {4'd0, AVG_INIT_RESET})
       fail("AVG_INIT is not at its reset value after the AXI reset");
 
-    if (stage == 3)
-      resolve_start();
+    if (stage == 3) begin
+      resolve_start(started);
+      if (started)
+        wait_pass();
+      cycles(START_GUARD);
+    end
     if (stage == 4) begin
       cycles(4);
       axi_expect(STATUS, 32'd2);
@@ -1422,29 +1490,35 @@ module mus_tb;
 
   // A START that an AXI reset meets in its crossing may be lost. The pass
   // either runs in full or never starts.
-  task automatic resolve_start();
+  task automatic resolve_start(output bit started);
     bit [31:0] status;
 
     cycles(40);
     axi_read(STATUS, status, 1'b0);
-    if (status[0]) begin
-      wait_pass();
-    end else if (pass_active) begin
+    started = status[0];
+    if (!started && pass_active) begin
       $display("note: a START lost in the AXI reset at cycle %0d", cycle);
-      pass_active = 1'b0;
-      passes_cancelled++;
-      expected.delete();
-      core_busy = 1'b0;
-      core_done = status[1];
-      log_status();
+      forget_pass(status[1]);
       expect_idle(200);
     end
-    cycles(START_GUARD);
   endtask
+
+  // the bench stops following a pass that the engine never started
+  function automatic void forget_pass(bit done);
+    pass_active = 1'b0;
+    passes_cancelled++;
+    expected.delete();
+    core_busy = 1'b0;
+    core_done = done;
+    log_status();
+    follow_registers();
+  endfunction
 
   task automatic test_axi_reset();
     int stages;
     int offsets;
+    int tag;
+    bit started;
 
     cycle_limit = 60000;
     power_on();
@@ -1494,15 +1568,166 @@ module mus_tb;
     traffic_on = 1'b1;
     run_pass();
     pause_traffic();
+
+    // An AXI reset within 2 cycles after START: a pass that starts keeps the
+    // configuration written before the START, for its picks and for the
+    // feedback it takes.
+    send_csi(14, 1, 3000, signatures::make_random(60));
+    send_csi(47, 1, 1500, signatures::make_random(60));
+    send_csi(15, 7, 2000, signatures::make_random(60));
+    send_csi(48, 7, 1800, signatures::make_random(60));
+    drain_writes();
+    for (int offset = 0; offset < 3; offset++) begin
+      axi_write(MIN_METRIC, 32'h0C0);
+      axi_write(MASK0, 32'h4000);
+      axi_write(PF_SHIFT, 32'd0);
+      cycles(CONFIG_SETTLE);
+      tag = axi_post(1'b1, CTRL, 32'd1, 4'hF, 1'b1);
+      axi_wait_accept(tag);
+      #(period * (0.1 + 0.6 * real'(offset)));
+      axi_reset(16, 1'b1);
+      resolve_start(started);
+      if (started) begin
+        send_fb(15, 7, (offset % 2 == 0) ? 20000 : 500);
+        wait_pass();
+      end
+      cycles(START_GUARD);
+    end
+  endtask
+
+  // Power-up with both resets at their minimum length, axi_rst_n released
+  // together with rst_n or gap cycles after it. The first CSI write waits
+  // through the reset.
+  task automatic power_on_first_write(int gap, int half, bit [255:0] sig);
+    #(period * 0.25);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    core_reset_asserted();
+    axi_reset_asserted();
+    send_csi(0, 0, FIRST_RATE, sig);
+    watch_csi = 1'b1;
+    cycles(16);
+    #(random_phase(half));
+    rst_n = 1'b1;
+    core_reset_released();
+    #(period * real'(gap));
+    axi_rst_n = 1'b1;
+    axi_reset_released();
+  endtask
+
+  // Both resets after every register was written away from its reset value.
+  // The first CSI write, and with feedback a feedback word to the same entry,
+  // wait through the reset for the first ready cycle. Both edges of the resets
+  // fall in the given half of the clk period.
+  task automatic first_write_after_resets(int gap, bit feedback, int half, bit [255:0] sig);
+    mus_model reference;
+    string    when;
+
+    axi_write(AVG_INIT, $urandom_range(28'hFFFFFF, 28'h400));
+    axi_write(PF_SHIFT, pick('{0, 2, 4, 10}));
+    axi_write(MIN_METRIC, 32'h7FF);
+    axi_write(MASK0, 32'h1 | $urandom);
+    axi_write(MASK3, $urandom);
+    cycles(CONFIG_SETTLE);
+
+    fork
+      both_resets(16, (gap == 0) ? 0 : 1, gap, 1'b0, 1'b0, half);
+      begin
+        cycles(2);
+        send_csi(0, 0, FIRST_RATE, sig);
+        watch_csi = 1'b1;
+        if (feedback) begin
+          send_fb(0, 0, FIRST_FEEDBACK);
+          watch_fb = 1'b1;
+        end
+      end
+    join
+    drain_writes();
+    if (feedback && fb_cycle < csi_cycle)
+      fail("stimulus: the first feedback word after the resets was accepted ahead of the CSI write");
+    axi_expect(AVG_INIT, {4'd0, AVG_INIT_RESET});
+    axi_expect(PF_SHIFT, {28'd0, PF_SHIFT_RESET});
+    axi_expect(MIN_METRIC, {20'd0, MIN_METRIC_RESET});
+    axi_expect(MASK0, 32'd0);
+    axi_expect(MASK3, 32'd0);
+
+    run_pass();
+    reference = new();
+    reference.csi_write(0, 0, 16'(FIRST_RATE), sig);
+    if (feedback)
+      reference.fb_write(0, 0, 24'(FIRST_FEEDBACK));
+    when = $sformatf("both resets released with clk %s, axi_rst_n %0d cycles after rst_n", clock_level(half), gap);
+    if (feedback)
+      when = {when, ", with feedback in the first ready cycle"};
+    check_first_entry(when, mus_model::base_metric(16'(FIRST_RATE), reference.average(0, 0)));
+  endtask
+
+  function automatic string clock_level(int half);
+    if (half == 1)
+      return "high";
+    return "low";
+  endfunction
+
+  // user 0 alone in subband 0, with the average of the first writes
+  function automatic void check_first_entry(string when, int metric);
+    if (!pass_results[0].layer_valid[0])
+      fail($sformatf("%s: subband 0 has no layer, expected user 0 with metric %0d", when, metric));
+    else if (pass_results[0].user[0] != 7'd0 || $signed(pass_results[0].metric[0]) != metric)
+      fail($sformatf("%s: subband 0 layer 0 is user %0d with metric %0d, expected user 0 with metric %0d", when,
+                     pass_results[0].user[0], $signed(pass_results[0].metric[0]), metric));
+  endfunction
+
+  // A core reset alone leaves the registers, so the first writes after it use
+  // the AVG_INIT and PF_SHIFT written before it.
+  task automatic first_write_after_core_reset(int half, bit [255:0] sig);
+    mus_model reference;
+
+    axi_write(AVG_INIT, $urandom_range(28'hFFFFFF, 28'h400));
+    axi_write(PF_SHIFT, pick('{0, 2, 4, 10}));
+    cycles(CONFIG_SETTLE);
+    fork
+      core_reset(8, half);
+      begin
+        cycles(2);
+        send_csi(0, 0, FIRST_RATE, sig);
+        send_fb(0, 0, FIRST_FEEDBACK);
+        watch_csi = 1'b1;
+        watch_fb = 1'b1;
+      end
+    join
+    drain_writes();
+    if (fb_cycle < csi_cycle)
+      fail("stimulus: the first feedback word after the core reset was accepted ahead of the CSI write");
+
+    run_pass();
+    reference = new();
+    reference.set_config(register_config.min_metric, register_config.pf_shift, register_config.avg_init,
+                         register_config.mask);
+    reference.csi_write(0, 0, 16'(FIRST_RATE), sig);
+    reference.fb_write(0, 0, 24'(FIRST_FEEDBACK));
+    check_first_entry($sformatf("core reset released with clk %s, AVG_INIT 0x%0h and PF_SHIFT %0d", clock_level(half),
+                                register_config.avg_init, register_config.pf_shift),
+                      mus_model::base_metric(16'(FIRST_RATE), reference.average(0, 0)));
   endtask
 
   // both resets, released together and in each order
   task automatic test_both_resets();
-    int tag;
-    int orders;
+    int         tag;
+    int         orders;
+    int         gap;
+    int         half;
+    bit [255:0] sig;
 
-    cycle_limit = 40000;
-    power_on();
+    cycle_limit = 60000;
+    sig = signatures::make_random(60);
+    gap = $urandom_range(4);
+    half = $urandom_range(1);
+    power_on_first_write(gap, half, sig);
+    drain_writes();
+    run_pass();
+    check_first_entry($sformatf("power-up released with clk %s, axi_rst_n %0d cycles after rst_n",
+                                clock_level(half), gap),
+                      mus_model::base_metric(16'(FIRST_RATE), AVG_INIT_RESET));
     load_users('{9, 42}, '{3});
 
     orders = 3;
@@ -1519,6 +1744,12 @@ module mus_tb;
         axi_expect(PASS_COUNT, 32'd0);
         axi_expect(MIN_METRIC, {20'd0, MIN_METRIC_RESET});
       end
+
+    // the core copy of the configuration restarts from the reset values
+    for (int feedback = 0; feedback < 2; feedback++)
+      for (int skew = 0; skew <= 4; skew++)
+        for (int half = 0; half < 2; half++)
+          first_write_after_resets(skew, feedback == 1, half, sig);
 
     // a long reset stops axi_clk_out, with the rst_n release far ahead
     both_resets(32, 1, 20, 1'b1, 1'b1);
@@ -1929,14 +2160,81 @@ module mus_tb;
     end
   endtask
 
+  // A START accepted at offset edges before the edge that accepts the subband 7
+  // result is ignored, and one accepted at that edge or after it starts a new
+  // pass. A new pass is left running with its subband 7 result held, for the
+  // next offset.
+  task automatic end_race_step(int offset);
+    int        done_before;
+    int        started_before;
+    bit [31:0] data;
+
+    hold_from_subband = 7;
+    if (!pass_active)
+      start_pass();
+    while (!(pass_active && next_subband == 7 && res_valid))
+      @(negedge clk);
+
+    // posted with axi_clk_out low, so that the write is first presented two
+    // clk edges ahead of an axi_clk edge
+    while (axi_clk_out)
+      @(negedge clk);
+    done_before = passes_done;
+    started_before = passes_started;
+    end_race_start = -1;
+    end_race_offset = offset;
+    end_race = 1'b1;
+    void'(axi_post(1'b1, CTRL, 32'd1, 4'hF, 1'b1));
+    while (passes_done == done_before || end_race_start < 0)
+      @(negedge clk);
+    end_race = 1'b0;
+    if (pass_end_cycle - end_race_start != longint'(offset))
+      fail($sformatf("stimulus: START at edge %0d and the subband 7 result at edge %0d are not %0d edges apart",
+                     end_race_start, pass_end_cycle, offset));
+
+    // A is the edge that accepts the subband 7 result
+    if (offset <= 0) begin
+      if (passes_started != started_before + 1)
+        fail($sformatf("stimulus: START accepted at A+%0d was not taken as a new pass", -offset));
+      cycles(STATUS_LAG + 4);
+      axi_read(STATUS, data, 1'b0);
+      if (data != 32'd1) begin
+        fail($sformatf("START accepted at A+%0d: STATUS reads 0x%0h, expected BUSY alone (0x1)", -offset, data));
+        forget_pass(data[1]);
+        expect_idle(200);
+      end
+      return;
+    end
+
+    hold_from_subband = 8;
+    stray_start = $sformatf("START accepted at A-%0d started a new pass", offset);
+    cycles(STATUS_LAG + 4);
+    axi_read(STATUS, data, 1'b0);
+    if (data != 32'd2)
+      fail($sformatf("START accepted at A-%0d: STATUS reads 0x%0h, expected DONE alone (0x2)", offset, data));
+    axi_read(PASS_COUNT, data, 1'b0);
+    if (data != {16'd0, pass_count})
+      fail($sformatf("START accepted at A-%0d: PASS_COUNT reads %0d, expected %0d", offset, data, pass_count));
+    expect_idle(200);
+    stray_start = "";
+    wait_pass();
+  endtask
+
   // requests that meet
   task automatic test_races();
     int tag;
     int count_before;
     int attempts;
+    int offsets [$];
 
     cycle_limit = 60000;
     power_on();
+
+    // START at the end of a pass, on an empty engine so that passes are short
+    offsets = '{0, -1, 1, 2, 3, 4};
+    foreach (offsets[i])
+      end_race_step(offsets[i]);
+
     load_users('{6, 39}, '{0});
     load_users('{72, 105, 7}, '{2});
     load_users('{40}, '{5});
@@ -1987,7 +2285,7 @@ module mus_tb;
     wait_pass();
     expect_idle(400);
     axi_expect(STATUS, 32'd2);
-    axi_expect(PASS_COUNT, 32'd1);
+    axi_expect(PASS_COUNT, {16'd0, pass_count});
     run_pass();
 
     // a CSI write and a feedback word to one entry in one cycle: CSI first
