@@ -10,7 +10,8 @@ DR-16 to DR-22 were found when the implementation was reviewed against its
 runs, and DR-23 and DR-24 when its flat timing was traced. DR-25 to DR-30
 were found when the partitions' minimum input budgets were tried against each
 bank context, both modes, the reset, scan shift, the corners and a rebuilt
-top, before they were adopted. Each fix stands in "flycatcher-mus specification", "flycatcher-mus
+top, before they were adopted. DR-31 and DR-32 are defects of release 1.2
+found at the ``START`` and reset crossings. Each fix stands in "flycatcher-mus specification", "flycatcher-mus
 interface" or "flycatcher-mus integration notes".
 
 .. list-table:: Review findings
@@ -345,3 +346,26 @@ interface" or "flycatcher-mus integration notes".
      - minor
      - None: the specification states it.
      - none
+   * - DR-31
+     - A ``START`` write accepted 1 to 3 edges before the edge that accepts
+       the result of subband 7 started a pass, because the sequencer decided
+       when the pulse arrived, 4 edges after the acceptance, by which time the
+       pass had ended. The SoC then got eight results that it had not asked
+       for, and the engine stayed ``BUSY`` until it took them.
+     - major
+     - The sequencer decides on the pass state after the accepting edge,
+       kept in a three-cycle history of ``BUSY``.
+     - run ``races``, ``START`` at 4 edges before to 1 edge after the
+       acceptance
+   * - DR-32
+     - After both resets, the first CSI or feedback write, accepted at the
+       fifth edge after the release of ``rst_n``, took the ``AVG_INIT`` or
+       ``PF_SHIFT`` from before the reset, or the power-up contents, because
+       the core's copy had no reset and the AXI registers are cleared only
+       once ``axi_clk`` runs. A base metric of -506 stood where 768 was due,
+       and stayed with the user.
+     - major
+     - The copy loads the AXI registers' reset values while they are in
+       reset, behind the gate that freezes it during a pass.
+     - runs ``both_resets`` (power-up and mid-run, every release skew from 0
+       to 4 cycles) and ``axi_reset``

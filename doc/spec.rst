@@ -199,6 +199,12 @@ The slot sequencer in the top starts a pass when the core takes ``START`` and
 runs subbands 0 to 7 in order. Each subband goes through the sequencer's
 phases below.
 
+A ``START`` write is accepted at an ``axi_clk`` edge, and its pulse reaches
+the sequencer's edge detector four ``clk`` edges later. The sequencer keeps
+``BUSY`` of its last three cycles and takes ``START`` only if no pass ran
+after the accepting edge. A pass that ends while the pulse is on its way
+therefore does not let a ``START`` written during it start another.
+
 .. list-table:: Sequencer phases
    :header-rows: 1
 
@@ -711,6 +717,15 @@ While the core is in reset, and for 8 ``clk`` cycles after ``rst_core_n`` is
 released, the AXI write channels are held not ready, so that a ``START``
 written during a core reset is not accepted and lost. AXI reads are served.
 
+The core's copy of ``MIN_METRIC``, ``PF_SHIFT``, ``AVG_INIT`` and the masks
+is held by a clock gate that closes while a pass runs. While the AXI registers
+are in reset, as ``START`` sees it one cycle after ``axi_rst_logic_n``, the
+copy loads their reset values. The AXI registers are cleared only once
+``axi_clk`` runs, and ``csi_ready`` rises at the fifth edge after the release
+of ``rst_n``, so without this the first CSI or feedback write after both
+resets could take the values from before them. A pass whose ``START`` has been
+taken keeps its copy through an AXI reset, because the gate is closed.
+
 Reset lengths
 -------------
 
@@ -739,6 +754,8 @@ below, counted in ``clk`` edges from the assertion.
      - at most 4
    * - ``axi_rst_clk_n`` asserted, ``axi_live`` cleared
      - 2 and 3
+   * - core copy of the configuration at its reset values, no pass running
+     - 4
 
 The core reset's minimum of 8 cycles covers the clearing of every core and
 partition register and the AXI side's response to the core reset, with one
