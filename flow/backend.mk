@@ -79,7 +79,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call backend_rules,$(level))))
 # The bank's engineering change on its routed database (flow/sig_bank/eco.tcl),
 # on 8 threads of its own, after the extraction that it reads.
 build/sig_bank/eco.odb: $(call hash,build/sig_bank/route.odb flow/eco_extract.tcl flow/sig_bank/eco.tcl \
-  flow/lib/eco.tcl flow/lib/route.tcl flow/sig_bank/setup.tcl flow/sig_bank/sig_bank.sdc $(BACKEND_LIB))
+  flow/lib/eco.tcl flow/lib/eco_neighbours.tcl flow/lib/route.tcl flow/sig_bank/setup.tcl flow/sig_bank/sig_bank.sdc \
+  $(BACKEND_LIB))
 	$(call run_openroad,sig_bank,flow/eco_extract.tcl,eco_extract,NUM_CORES=8)
 	$(call run_openroad,sig_bank,flow/sig_bank/eco.tcl,eco,NUM_CORES=8)
 

@@ -263,7 +263,7 @@ proc nets_of_changed_cells {before} {
 }
 
 # The touched nets lose their wires and are routed again, alone, on new
-# guides.
+# guides (route_change of flow/lib/eco_neighbours.tcl).
 proc reroute_nets {level top_layer nets iterations} {
   set nets [lsort -unique [lmap net $nets {
     if {$net eq "NULL" || [$net isSpecial]} { continue }
@@ -277,5 +277,5 @@ proc reroute_nets {level top_layer nets iterations} {
   }
   set_level_layers $top_layer
   global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
-  detailed_route -output_drc build/$level/reports/eco.drc -droute_end_iter $iterations -verbose 1
+  route_change $level $top_layer $iterations 5
 }

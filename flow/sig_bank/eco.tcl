@@ -2,6 +2,7 @@ source flow/sig_bank/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/route.tcl
 source flow/lib/eco.tcl
+source flow/lib/eco_neighbours.tcl
 
 # The routed bank with its extracted parasitics (flow/eco_extract.tcl), at
 # the slow, typical and fast corners.
@@ -38,6 +39,7 @@ set changed [split_slow_clock_leaves 50]
 # hold at the fast corner on extracted parasitics, to the margin of the
 # specification's Hold margins
 repair_timing -hold -hold_margin 5 -verbose
+puts "[pad_changed_cells $before] new cells padded by a site"
 place_new_cells $before
 
 # The last markers of the route stand at the capture channel's mouth, next
