@@ -45,7 +45,7 @@ build/mus_top/eco_ports.odb: $(call hash,build/mus_top/eco_setup.odb flow/mus_to
 	$(call run_openroad,mus_top,flow/mus_top/eco_ports_extract.tcl,eco_ports_extract,NUM_CORES=$(TOP_THREADS))
 	$(call run_top,eco_ports,eco_ports)
 
-build/mus_top/final.odb: $(call hash,build/mus_top/eco_ports.odb flow/mus_top/finish.tcl $(TOP_LIB))
+build/mus_top/final.odb: $(call hash,build/mus_top/eco_ports.odb flow/mus_top/finish.tcl flow/lib/route.tcl $(TOP_LIB))
 	$(call run_top,finish,finish)
 
 build/mus_top/final.def build/mus_top/final.v build/mus_top/final.sdc: build/mus_top/final.odb ;

@@ -1,7 +1,31 @@
 source flow/mus_top/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/eco.tcl
+source flow/lib/route.tcl
 open_top_stage eco_ports 1
+
+# A routed change whose detailed route stops on DRT-1231 is routed again
+# whole, and then can end with markers at the crowded west end of the row
+# (dev-1). The nets near the markers of the last change lose their wires and
+# are routed again, in up to three rounds.
+set report build/$level/reports/eco.drc
+if {[file mtime $report] < [file mtime build/$level/eco_setup.odb]} {
+  error "$report is older than the last routed change"
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [nets_near_markers $report 0.5]
+  if {![llength $nets]} {
+    break
+  }
+  puts "round $round: rerouting [llength $nets] nets near the markers of the last change"
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental -congestion_report_file build/$level/reports/congestion_finish.rpt
+  set_level_layers $top_layer
+  detailed_route -output_drc $report -droute_end_iter 15 -verbose 1
+}
 
 # A grid via whose M6 enclosure ends flush with one side of the M6 strap
 # that holds it, and not with the opposite side, leaves a vertex inside the
