@@ -76,18 +76,30 @@ views-$(1): build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_typical
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call backend_rules,$(level))))
 
+# A routed change that stopped on a pin without an access point has listed
+# the pin (route_change, flow/lib/eco_neighbours.tcl) and runs again, up to
+# three more times; the log of each failed run is kept under its number.
+# level, log name, openroad run
+run_change = rm -f build/$(1)/reports/no_access.pins && \
+  for try in 1 2 3 4; do \
+    listed=$$(cat build/$(1)/reports/no_access.pins 2> /dev/null | wc -l); \
+    ( $(3) ) && break; \
+    mv build/$(1)/logs/$(2).log build/$(1)/logs/$(2).try$$try.log; \
+    [ $$try -lt 4 ] && [ $$(cat build/$(1)/reports/no_access.pins 2> /dev/null | wc -l) -gt $$listed ] || exit 1; \
+  done
+
 # The bank's engineering change on its routed database (flow/sig_bank/eco.tcl),
 # on 8 threads of its own, after the extraction that it reads.
 build/sig_bank/eco.odb: $(call hash,build/sig_bank/route.odb flow/eco_extract.tcl flow/sig_bank/eco.tcl \
   flow/lib/eco.tcl flow/lib/eco_neighbours.tcl flow/lib/route.tcl flow/sig_bank/setup.tcl flow/sig_bank/sig_bank.sdc \
   $(BACKEND_LIB))
 	$(call run_openroad,sig_bank,flow/eco_extract.tcl,eco_extract,NUM_CORES=8)
-	$(call run_openroad,sig_bank,flow/sig_bank/eco.tcl,eco,NUM_CORES=8)
+	$(call run_change,sig_bank,eco,$(call run_openroad,sig_bank,flow/sig_bank/eco.tcl,eco,NUM_CORES=8))
 
 # and a second change on that (flow/sig_bank/eco2.tcl)
 build/sig_bank/eco2.odb: $(call hash,build/sig_bank/eco.odb flow/sig_bank/eco2.tcl flow/lib/eco.tcl \
   flow/lib/eco_neighbours.tcl flow/sig_bank/setup.tcl flow/sig_bank/sig_bank.sdc $(BACKEND_LIB))
-	$(call run_openroad,sig_bank,flow/sig_bank/eco2.tcl,eco2,NUM_CORES=12)
+	$(call run_change,sig_bank,eco2,$(call run_openroad,sig_bank,flow/sig_bank/eco2.tcl,eco2,NUM_CORES=12))
 
 build/sig_bank/final.odb: $(call hash,flow/lib/names.tcl build/sig_bank/eco2.odb flow/lib/eco.tcl flow/lib/eco_neighbours.tcl)
 build/correlator/final.odb: $(call hash,flow/lib/names.tcl)

@@ -31,19 +31,19 @@ build/mus_top/route.odb: $(call hash,build/mus_top/hold.odb flow/mus_top/route.t
 build/mus_top/eco.odb: $(call hash,build/mus_top/route.odb flow/eco_extract.tcl flow/mus_top/eco.tcl flow/lib/eco_neighbours.tcl \
   flow/lib/eco.tcl $(TOP_LIB) $(TOP_VIEWS))
 	$(call run_openroad,mus_top,flow/eco_extract.tcl,eco_extract,NUM_CORES=$(TOP_THREADS))
-	$(call run_top,eco,eco)
+	$(call run_change,mus_top,eco,$(call run_top,eco,eco))
 
 # setup on the routed top after the hold change, on its extracted parasitics
 build/mus_top/eco_setup.odb: $(call hash,build/mus_top/eco.odb flow/mus_top/eco_setup_extract.tcl \
   flow/mus_top/eco_setup.tcl flow/lib/eco_neighbours.tcl flow/lib/eco.tcl $(TOP_LIB) $(TOP_VIEWS))
 	$(call run_openroad,mus_top,flow/mus_top/eco_setup_extract.tcl,eco_setup_extract,NUM_CORES=$(TOP_THREADS))
-	$(call run_top,eco_setup,eco_setup)
+	$(call run_change,mus_top,eco_setup,$(call run_top,eco_setup,eco_setup))
 
 # hold from the ports in shift mode, against the hand-off constraints' reference register
 build/mus_top/eco_ports.odb: $(call hash,build/mus_top/eco_setup.odb flow/mus_top/eco_ports_extract.tcl \
   flow/mus_top/eco_ports.tcl flow/lib/eco_neighbours.tcl flow/lib/eco.tcl $(TOP_LIB) $(TOP_VIEWS))
 	$(call run_openroad,mus_top,flow/mus_top/eco_ports_extract.tcl,eco_ports_extract,NUM_CORES=$(TOP_THREADS))
-	$(call run_top,eco_ports,eco_ports)
+	$(call run_change,mus_top,eco_ports,$(call run_top,eco_ports,eco_ports))
 
 build/mus_top/final.odb: $(call hash,build/mus_top/eco_ports.odb flow/mus_top/finish.tcl flow/lib/route.tcl $(TOP_LIB))
 	$(call run_top,finish,finish)

@@ -277,5 +277,5 @@ proc reroute_nets {level top_layer nets iterations} {
   }
   set_level_layers $top_layer
   global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
-  route_change $level $top_layer $iterations 5
+  route_change $level $top_layer $iterations
 }

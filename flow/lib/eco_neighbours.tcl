@@ -53,41 +53,57 @@ proc pad_changed_cells {before} {
   return [llength $names]
 }
 
-# Detailed routing of an engineering change. Where the router stops on a pin
+# Detailed routing of an engineering change. The router can stop on a pin
 # without an access point (DRT-1231), often of a cell that the change did not
-# touch, the cell is moved aside: a standing cell whose pin has lost its access
-# points keeps losing them where it stands, and routing its nets again alone
-# met the same pin on every retry. The moved cells are legalised with a free
-# site on either side, their nets lose their wires, and the route starts
-# again, up to the given number of times.
-proc route_change {level top_layer iterations retries} {
+# touch, and the session then holds no wires at all: a route started again in
+# it routes the whole level from nothing. The pin is added to
+# build/LEVEL/reports/no_access.pins and the stage fails, and make runs the
+# stage again (run_change), which moves the cells of the listed pins aside
+# before its route: routing their nets again alone met the same pin.
+proc route_change {level top_layer iterations} {
   set block [ord::get_db_block]
-  for {set attempt 0} {$attempt <= $retries} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc build/$level/reports/eco.drc -droute_end_iter $iterations -verbose 1
-    } message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt == $retries} {
-      error "detailed route of the change failed: $message"
-    }
-
-    set cells {}
-    foreach {match pin} $pins {
+  set list build/$level/reports/no_access.pins
+  set moves {}
+  if {[file exists $list]} {
+    set in [open $list]
+    foreach pin [split [string trim [read $in]] \n] {
+      if {$pin eq ""} {
+        continue
+      }
       set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
       if {$inst eq "NULL"} {
-        error "no cell for $pin"
+        error "no cell for $pin in $list"
       }
-      lappend cells $inst
+      dict incr moves $inst
     }
+    close $in
+  }
+  if {[dict size $moves]} {
     global_route -start_incremental
-    move_cells_aside [lsort -unique $cells] [expr {$attempt + 1}]
+    dict for {inst count} $moves {
+      move_cells_aside [list $inst] $count
+    }
     global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
   }
+
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc build/$level/reports/eco.drc -droute_end_iter $iterations -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {![string match *DRT-1231* $message] || ![llength $pins]} {
+    error "detailed route of the change failed: $message"
+  }
+  set out [open $list a]
+  foreach {match pin} $pins {
+    puts $out $pin
+  }
+  close $out
+  error "no access point at [lmap {match pin} $pins {set pin}], listed in $list for the next run"
 }
 
 # Cells moved by distance sites, to the right on odd calls and to the left on
@@ -144,7 +160,7 @@ proc close_routed_change {level top_layer stage before nets} {
     }
   }
   global_route -end_incremental -congestion_report_file build/$level/reports/congestion_$stage.rpt
-  route_change $level $top_layer 15 5
+  route_change $level $top_layer 15
   save_stage $level $stage
 }
 

@@ -4,10 +4,9 @@ source flow/lib/eco.tcl
 source flow/lib/route.tcl
 open_top_stage eco_ports 1
 
-# A routed change whose detailed route stops on DRT-1231 is routed again
-# whole, and then can end with markers at the crowded west end of the row
-# (dev-1). The nets near the markers of the last change lose their wires and
-# are routed again, in up to three rounds.
+# The last routed change can end with markers at the crowded west end of the
+# row (152 in dev-1). The nets near them lose their wires and are routed
+# again, in up to three rounds.
 set report build/$level/reports/eco.drc
 if {[file mtime $report] < [file mtime build/$level/eco_setup.odb]} {
   error "$report is older than the last routed change"

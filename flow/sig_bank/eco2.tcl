@@ -27,5 +27,5 @@ foreach net $nets {
 }
 set_level_layers $top_layer
 global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco2.rpt
-route_change $level $top_layer 25 5
+route_change $level $top_layer 25
 save_stage $level eco2
