@@ -78,14 +78,15 @@ $(foreach level,$(PARTITIONS),$(eval $(call backend_rules,$(level))))
 
 # A routed change that stopped on a pin without an access point has listed
 # the pin (route_change, flow/lib/eco_neighbours.tcl) and runs again, up to
-# three more times; the log of each failed run is kept under its number.
+# five more times; the log of each failed run is kept under its number. In the
+# bank's first change each run met one new pin in the route's third iteration.
 # level, log name, openroad run
 run_change = rm -f build/$(1)/reports/no_access.pins && \
-  for try in 1 2 3 4; do \
+  for try in 1 2 3 4 5 6; do \
     listed=$$(cat build/$(1)/reports/no_access.pins 2> /dev/null | wc -l); \
     ( $(3) ) && break; \
     mv build/$(1)/logs/$(2).log build/$(1)/logs/$(2).try$$try.log; \
-    [ $$try -lt 4 ] && [ $$(cat build/$(1)/reports/no_access.pins 2> /dev/null | wc -l) -gt $$listed ] || exit 1; \
+    [ $$try -lt 6 ] && [ $$(cat build/$(1)/reports/no_access.pins 2> /dev/null | wc -l) -gt $$listed ] || exit 1; \
   done
 
 # The bank's engineering change on its routed database (flow/sig_bank/eco.tcl),
