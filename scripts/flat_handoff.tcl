@@ -175,6 +175,10 @@ proc earliest_arrival {pin} {
   return $earliest
 }
 
+# The written hand-off constraints do not source the sign-off command's
+# clock-arrival procedures, which the flow's constraints do.
+source /opt/signoff/sdc.tcl
+
 proc reference_clock {instance} {
   set pins {}
   dict for {clock registers} [::clock_arrival::latencies] {
