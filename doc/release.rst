@@ -2,6 +2,27 @@
 flycatcher-mus releases
 =======================
 
+Changes after 1.2, not yet released
+===================================
+
+These changes are on main and have not been through a release run.
+
+- RTL: the sequencer takes ``START`` on the pass state after the edge that
+  accepted its write, so a ``START`` written while the result of subband 7
+  waits no longer starts a pass when that result is accepted 1 to 3 cycles
+  later. The core's copy of the configuration takes the AXI registers' reset
+  values while they are in reset, so the first CSI or feedback write after
+  both resets uses the reset ``AVG_INIT`` and ``PF_SHIFT`` (review rows DR-31
+  and DR-32).
+- Interface: ``PREP`` lasts at most 64 cycles (it was given as about 40), and
+  the ``START`` edge, the copy's freeze, the ``STATUS`` lag, the copy after an
+  AXI reset, ``CTRL`` and ``AVG_INIT`` read-back, read-after-write and the
+  ready timing after a reset are stated.
+- Flow: minimum input budgets for the partitions, scan chains stitched again
+  on the built clock tree, hold margins derived per stage, views measured at
+  a clock slew of 15 to 75 ps, and routed changes that run again past
+  DRT-1231 with the cell of the listed pin moved aside.
+
 Release 1.2
 ===========
 

@@ -61,27 +61,52 @@ What stands:
   sign-off command times the top on the partitions' views, and flat timing
   is the project's own check.
 
-**The commits after 0ae7b88 are not yet a release.** They recover hold
-buffers for release 1.3: the partitions' input groups take minimum input
-delays from the top's earliest arrival, the scan chains are stitched again
-on the built clock tree at every level, every hold stage chooses its
-reference register on its own parasitics and repairs to a margin derived in
-the specification, and the partitions share the top's functional-mode
-exception from `scan_in`. Flat timing now fails an input group that arrives
-before its minimum, and the clock report fails a partition clock port
-outside the 15 to 75 ps at which the views are now measured. One development
-build, dev-1, which stands at no single commit, took the bank from 1,387
-hold buffers to 456 and the correlator from 505 to 301, both signed off but
-for the figures that only a release run records, and the top to 1,447 after
-its hold change. Its top's later routed changes met DRT-1231 at one pin on
-every retry, rerouted most of the top and ended with router markers, so
-dev-1 has no final top (runs/runs.rst, Hold-buffer recovery). A reroute of
-the nets near those markers took 4,125 nets and had not converged when it
-was stopped, so it was taken out again, and the retry itself is open. The
-minimum-budget check of flat timing has run only on the synthesized
-netlists, and the clock report's new items, the derived hold margins and the
-budgets set after dev-1 have not run on a final top. Every figure below is release-3's, at
-0ae7b88, until a release run at one commit replaces it.
+**The commits after 0ae7b88 are not yet a release, and release-3's layout
+is of the RTL before two mends.**
+
+- Two defects of release 1.2 at the `START` and reset crossings are mended
+  in the RTL (e4c4e13): a `START` written while the result of subband 7
+  waits no longer starts a pass when that result is accepted 1 to 3 cycles
+  later, and the first CSI or feedback write after both resets now takes
+  the reset `AVG_INIT` and `PF_SHIFT`, not those from before the reset or
+  from power-up (review rows DR-31 and DR-32). The testbench covers both,
+  fails on the RTL before the mend and passes on the mended RTL, with the
+  coverage and mutant bars met. The mended design has not been laid out and
+  signed off at every level yet. A release run from a clean checkout
+  (release-4, not finished) signed off both partitions at 83ce10f: the bank
+  at +21.6 / +5.4 ps with 696 hold buffers, the correlator at +28.5 /
+  +10.9 ps with 315. It was stopped in the top's detailed route, because a
+  top built on its partitions (dev-2) failed sign-off on one path: `fb_valid`
+  to `u_ingress.ready_q_reg/D` at -21.0 ps in functional mode at SS, slowed
+  by hold buffers that the top's port change adds in shift mode, where the
+  same path needs 7.8 ps more delay at FF. A shift-mode exception for the
+  functional inputs is the fix to make next (runs/runs.rst, Release run
+  attempt (release-4), and Top on the attempt's partitions (dev-2)).
+- The flow recovers hold buffers: the partitions' input groups take minimum
+  input delays from the top's earliest arrival, the scan chains are stitched
+  again on the built clock tree at every level, every hold stage chooses its
+  reference register on its own parasitics and repairs to a margin derived
+  in the specification, and the partitions share the top's functional-mode
+  exception from `scan_in`. Flat timing fails an input group that arrives
+  before its minimum, and the clock report fails a partition clock port
+  outside the 15 to 75 ps at which the views are measured. The development
+  build dev-1 took the bank from 1,387 hold buffers to 456, the correlator
+  from 505 to 301 and the top to 1,447 after its hold change, but has no
+  final top (runs/runs.rst, Hold-buffer recovery). dev-2's final top holds
+  1,228.
+- A routed change whose detailed route stops on DRT-1231 (a pin without an
+  access point) lists the pin and runs again with that cell moved aside,
+  since a route started again in the same session routes the whole level
+  from nothing. The bank's first change needed three runs in release-4.
+- On dev-2's final top, the minimum-budget check of flat timing passes
+  (least spare 8.9 ps at FF), once flat timing sources the sign-off
+  command's clock-arrival procedures itself. The clock report fails: the
+  top's tree reaches `u_bank1`'s clock port at 92.8 to 108.8 ps of
+  transition at SS, outside the 15 to 75 ps at which the views are measured
+  (listed in signoff/pending).
+
+Every figure below is release-3's, at 0ae7b88, of the RTL before the mends,
+until a release run at one commit replaces it.
 
 ## Targets and results
 
