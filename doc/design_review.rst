@@ -308,10 +308,11 @@ interface" or "flycatcher-mus integration notes".
      - Flat timing fails a group whose earliest arrival falls below its
        minimum in any context, mode or corner, and the hold-buffer count
        gives the top's buffers at partition inputs.
-     - flat timing's minimum-budget table and the fault
-       tests/faults/flat_timing_budget_raised.patch (neither run on a final
-       top yet), scripts/hold_buffers.tcl (0 at partition inputs in dev-1's
-       top after its hold change)
+     - flat timing's minimum-budget table (dev-2's final top: least spare
+       8.9 ps at FF) and the fault
+       tests/faults/flat_timing_budget_raised.patch, which fails it there,
+       scripts/hold_buffers.tcl (0 at partition inputs in dev-1's top after
+       its hold change and in dev-2's final top)
    * - DR-27
      - ``fb_user``, ``fb_subband`` and ``fb_rate`` are the same top nets as
        ``wr_user``, ``wr_subband`` and ``wr_sig[23:0]``, so one driver had
