@@ -120,11 +120,19 @@ proc move_cells_aside {cells distance} {
     lappend names [$inst getName]
   }
   set_placement_padding -instances [get_cells $names] -left 1 -right 1
-  set standing [instance_masters]
-  foreach inst $cells {
-    dict unset standing $inst
+
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  place_new_cells $standing
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
   foreach inst $cells {
     lassign [$inst getLocation] x y
