@@ -12,6 +12,39 @@ estimate_parasitics -placement
 # behind clock gates, whose branches are balanced level by level.
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
   -balance_levels -repair_clock_nets
+
+# The tree builder hangs each partition's clock pin on a leaf of the macro
+# tree, and may place that leaf tens of um away: u_bank1's pin sat 64 um
+# from its leaf buffer and reached 92.8 to 108.8 ps of transition, outside
+# the 15 to 75 ps at which the partitions' views are measured (dev-2). A
+# clock buffer midway along any such wire halves it; a buffer at the pin
+# itself would drive it below 15 ps at the fast corner.
+set repeat_over 40.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set driver ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set length [ord::dbu_to_microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
+  if {$length <= $repeat_over} {
+    puts [format "%s/clk: %.1f um from %s" [$inst getName] $length [[$driver getInst] getName]]
+    continue
+  }
+  set middle [list [ord::dbu_to_microns [expr {($pin_x + $driver_x) / 2}]] \
+                [ord::dbu_to_microns [expr {($pin_y + $driver_y) / 2}]]]
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$inst getName]/clk] \
+    -location $middle -buffer_name [$inst getName]_clk_repeater -net_name [$inst getName]_clk_repeated
+  puts [format "%s/clk: %.1f um from %s, repeated at %s" [$inst getName] $length \
+          [[$driver getInst] getName] $middle]
+}
 detailed_placement
 
 # constraints against the built tree, the reference register chosen on the
