@@ -170,7 +170,11 @@ and every output drives 10 fF.
      -
      -
 
-In shift mode the functional ports keep their functional budgets.
+In shift mode the functional ports keep their functional budgets, and the
+paths from the functional inputs are false: with ``scan_en`` high every scan
+flip-flop takes its scan input, so no chain depends on them. The scan shift
+check holds every functional input of the top at X through the whole shift
+and fails unless each chain still flushes clean.
 
 Partitions
 ----------

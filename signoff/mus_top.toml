@@ -83,8 +83,10 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the registers are 32 bits wide and word aligned, so address bits 1:0 are ignored, as the interface specifies"
 
-# Scan ports give the tester 40% of the period on either side, and in shift
-# mode the functional ports keep their functional budgets.
+# Scan ports give the tester 40% of the period on either side. In shift mode
+# the functional ports keep their functional budgets, and the paths from the
+# functional inputs are false there, since with scan_en high no chain depends
+# on them (the top's constraints and the scan shift check).
 [[timing.port]]
 name = "scan_*"
 input_pct = [0.0, 40.0]

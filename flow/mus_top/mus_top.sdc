@@ -82,6 +82,17 @@ if {!$shift} {
   set_false_path -setup -from [get_ports scan_in*]
 }
 
+# In shift mode scan_en is held high, so every scan flop takes SI, and the
+# functional inputs reach only D pins of flops and data pins of the
+# partitions and memories, whose state the chains neither carry nor need.
+# The scan shift check holds these ports at X through the whole shift and
+# fails unless every chain still flushes clean (tests/scan_shift_tb.sv).
+if {$shift} {
+  set_false_path -from [get_ports {csi_valid csi_user* csi_subband* csi_rate* csi_sig*
+    fb_valid fb_user* fb_subband* fb_rate* res_ready s_axi_awaddr* s_axi_awvalid s_axi_wdata*
+    s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
+}
+
 # Both resets assert asynchronously. Each reaches its reset synchronizers and,
 # through one gate, the valid and ready outputs of its domain, so the path is
 # bounded to one period of that domain's clock and has no hold check.
