@@ -45,7 +45,13 @@ build/mus_top/eco_ports.odb: $(call hash,build/mus_top/eco_setup.odb flow/mus_to
 	$(call run_openroad,mus_top,flow/mus_top/eco_ports_extract.tcl,eco_ports_extract,NUM_CORES=$(TOP_THREADS))
 	$(call run_change,mus_top,eco_ports,$(call run_top,eco_ports,eco_ports))
 
-build/mus_top/final.odb: $(call hash,build/mus_top/eco_ports.odb flow/mus_top/finish.tcl flow/lib/route.tcl $(TOP_LIB))
+# clock pins of port registers that the tree clocks early, on the routed top
+build/mus_top/eco_skew.odb: $(call hash,build/mus_top/eco_ports.odb flow/mus_top/eco_skew_extract.tcl \
+  flow/mus_top/eco_skew.tcl flow/lib/eco_neighbours.tcl flow/lib/eco.tcl $(TOP_LIB) $(TOP_VIEWS))
+	$(call run_openroad,mus_top,flow/mus_top/eco_skew_extract.tcl,eco_skew_extract,NUM_CORES=$(TOP_THREADS))
+	$(call run_change,mus_top,eco_skew,$(call run_top,eco_skew,eco_skew))
+
+build/mus_top/final.odb: $(call hash,build/mus_top/eco_skew.odb flow/mus_top/finish.tcl flow/lib/route.tcl $(TOP_LIB))
 	$(call run_top,finish,finish)
 
 build/mus_top/final.def build/mus_top/final.v build/mus_top/final.sdc: build/mus_top/final.odb ;
@@ -84,7 +90,7 @@ build/mus_top/reports/final.png: $(call hash,build/mus_top/final.odb flow/image.
 	$(call run_openroad,mus_top,-gui flow/image.tcl,image_final,QT_QPA_PLATFORM=offscreen STAGE=final)
 	mv build/mus_top/final.png $@
 
-.PHONY: scan-mus_top cts-mus_top grt-mus_top route-mus_top eco-mus_top eco_setup-mus_top eco_ports-mus_top final-mus_top gds-mus_top views-mus_top
+.PHONY: scan-mus_top cts-mus_top grt-mus_top route-mus_top eco-mus_top eco_setup-mus_top eco_ports-mus_top eco_skew-mus_top final-mus_top gds-mus_top views-mus_top
 scan-mus_top: build/mus_top/scan.odb
 cts-mus_top: build/mus_top/cts.odb
 grt-mus_top: build/mus_top/grt.odb
@@ -92,6 +98,7 @@ route-mus_top: build/mus_top/route.odb
 eco-mus_top: build/mus_top/eco.odb
 eco_setup-mus_top: build/mus_top/eco_setup.odb
 eco_ports-mus_top: build/mus_top/eco_ports.odb
+eco_skew-mus_top: build/mus_top/eco_skew.odb
 final-mus_top: build/mus_top/final.odb
 gds-mus_top: build/mus_top/final.gds
 views-mus_top: build/mus_top/mus_top.lef build/mus_top/mus_top_slow.lib build/mus_top/mus_top_typical.lib \

@@ -2,13 +2,13 @@ source flow/mus_top/setup.tcl
 source flow/lib/backend.tcl
 source flow/lib/eco.tcl
 source flow/lib/route.tcl
-open_top_stage eco_ports 1
+open_top_stage eco_skew 1
 
 # The last routed change can end with markers at the crowded west end of the
 # row (152 in dev-1). The nets near them lose their wires and are routed
 # again, in up to three rounds.
 set report build/$level/reports/eco.drc
-if {[file mtime $report] < [file mtime build/$level/eco_setup.odb]} {
+if {[file mtime $report] < [file mtime build/$level/eco_ports.odb]} {
   error "$report is older than the last routed change"
 }
 for {set round 1} {$round <= 3} {incr round} {
