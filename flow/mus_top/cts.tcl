@@ -14,16 +14,12 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clust
   -balance_levels -repair_clock_nets
 
 # The tree builder hangs each partition's clock pin on a leaf of the macro
-# tree, and may place that leaf tens of um away: u_bank1's pin sat 63.4 um
-# from its leaf and reached 92.8 to 108.8 ps of transition, outside the 15
-# to 75 ps at which the partitions' views are measured (dev-2). A clock
-# buffer midway along such a wire halves it. It also clocks the partition
-# later than the tree balanced it, by the buffer's delay, which the top's
-# paths into the partition pay in minimum-budget spare: on u_corr, 45.1 um from its
-# leaf, the ctl_* group then arrived 16.4 ps before its minimum at FF
-# (release-4, first top). So only wires over 50 um are repeated. A buffer at
-# the pin itself would drive it below 15 ps at the fast corner.
-set repeat_over 50.0
+# tree, and may place that leaf tens of um away: u_bank1's pin sat 64 um
+# from its leaf buffer and reached 92.8 to 108.8 ps of transition, outside
+# the 15 to 75 ps at which the partitions' views are measured (dev-2). A
+# clock buffer midway along any such wire halves it; a buffer at the pin
+# itself would drive it below 15 ps at the fast corner.
+set repeat_over 40.0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
