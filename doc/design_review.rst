@@ -360,7 +360,7 @@ interface" or "flycatcher-mus integration notes".
        acceptance
    * - DR-32
      - After both resets, the first CSI or feedback write, accepted at the
-       fifth edge after the release of ``rst_n``, took the ``AVG_INIT`` or
+       sixth edge after the release of ``rst_n``, took the ``AVG_INIT`` or
        ``PF_SHIFT`` from before the reset, or the power-up contents, because
        the core's copy had no reset and the AXI registers are cleared only
        once ``axi_clk`` runs. A base metric of -506 stood where 768 was due,

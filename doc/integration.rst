@@ -28,7 +28,7 @@ mean clock arrival at the AXI registers moves slack between the AXI ports'
 setup and hold. The window within which ``d`` may lie at each corner is
 derived in "flycatcher-mus specification", section Forwarded AXI clock. The
 figures below come from scripts/clock_report.tcl on the final netlists with
-extracted parasitics (release-3). Arrivals count from 0 at the ``clk`` port.
+extracted parasitics (release-4). Arrivals count from 0 at the ``clk`` port.
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -38,25 +38,25 @@ extracted parasitics (release-3). Arrivals count from 0 at the ``clk`` port.
      - TT
      - FF
    * - ``clk`` at the top's registers, mean and skew
-     - 389.6 ps, from 100.8 to 420.8 ps
-     - 295.3 ps, from 73.3 to 333.0 ps
-     - 247.2 ps, from 59.7 to 289.7 ps
+     - 392.3 ps, from 104.6 to 411.3 ps
+     - 297.9 ps, from 76.9 to 324.1 ps
+     - 249.7 ps, from 63.2 to 281.8 ps
    * - ``axi_clk_out`` at its pin
-     - 499.2 ps
-     - 355.2 ps
-     - 276.0 ps
+     - 480.4 ps
+     - 337.9 ps
+     - 259.8 ps
    * - AXI registers, mean and skew
-     - 461.9 ps, skew 11.9 ps
-     - 329.7 ps, skew 11.6 ps
-     - 258.0 ps, skew 12.1 ps
+     - 453.3 ps, skew 19.8 ps
+     - 319.1 ps, skew 16.5 ps
+     - 246.7 ps, skew 14.8 ps
    * - difference ``d``
-     - +37.3 ps
-     - +25.6 ps
-     - +18.0 ps
+     - +27.1 ps
+     - +18.7 ps
+     - +13.1 ps
    * - window on ``d``
-     - -36.1 to +143.8 ps
-     - -22.3 to +92.1 ps
-     - -13.2 to +62.1 ps
+     - -21.9 to +136.7 ps
+     - -7.3 to +87.2 ps
+     - -0.3 to +58.3 ps
 
 Resets
 ======
@@ -304,7 +304,13 @@ The flat timing report is written by the project's own checks at the end of
 mode and corner (``<mode>_<corner>.rpt``), the worst slack of each path group
 and boundary crossing (``.crossings``), the worst slack of each partition port
 group in each placed context (``.budgets``), and an excerpt of all of them
-(``flat_timing_excerpt.txt``). ``make handoff`` does not copy it.
+(``flat_timing_excerpt.txt``). ``make handoff`` copies it into
+``build/handoff/flat_timing``.
+
+The final databases hold these hold buffers, by the cause that each one
+repairs (scripts/hold_buffers.tcl).
+
+.. include:: generated/hold_buffers.rst
 
 Timing views
 ------------
@@ -340,13 +346,13 @@ arc, and a data input's driving cell sets the input's slew whatever
      - late arrival
      - early arrival
 
-The top's tree reached the five copies' clock pins at 16 to 69.4 ps of
-transition over the three corners in release-3, above the 65 ps at which the
-views were then measured. The views are now measured across the range that
-the top's tree gives, with the clock port at 15 ps on early clock paths and
-75 ps on late ones, and each view holds over that range. The clock report
-reads each copy's clock port at every corner and fails one outside the
-range.
+The views are measured across the range that the top's tree gives, with
+the clock port at 15 ps on early clock paths and 75 ps on late ones, and
+each view holds over that range. The top's tree puts a clock buffer midway
+along a partition's clock wire over 50 um long, and reaches the five copies'
+clock pins at 21.5 to 45.7 ps of transition over the three corners
+(release-4). The clock report reads each copy's clock port at every corner
+and fails one outside the range.
 
 The tables of a clock-to-output arc are indexed by the whole net's
 capacitance, the pin's own capacitance (its net inside the level) included,
@@ -488,17 +494,17 @@ all.
      - static drop, VDD and VSS
      - run
    * - ``correlator``
-     - 14.1 mW
+     - 13.90 mW
      - 0.15%
-     - corr-signoff-3
+     - release-4
    * - ``sig_bank``
-     - 19.55 mW
-     - 0.26% and 0.25%
-     - bank-signoff-6
+     - 19.51 mW
+     - 0.21%
+     - release-4
    * - ``mus_top``
-     - 97.1 mW with the partitions, 92.3 mW of them
-     - 1.84% (sign-off); 1.53% VDD and 1.48% VSS (scripts/ir_top.tcl)
-     - release-3
+     - 96.6 mW with the partitions, 91.9 mW of them
+     - 1.84% (sign-off); 1.56% VDD and 1.48% VSS (scripts/ir_top.tcl)
+     - release-4
 
 Checks skipped, sampled or unmet
 ================================
@@ -510,7 +516,7 @@ Checks skipped, sampled or unmet
      - state
      - reason
    * - DRC of the top
-     - sampled, 125 of 624 windows (release-3)
+     - sampled, 125 of 624 windows (release-4)
      - the sign-off deck samples windows at the top
    * - SRAM timing
      - estimated
@@ -538,15 +544,20 @@ Checks skipped, sampled or unmet
        arrival in dev-1, less the movement of a top rebuild
      - a top built otherwise must keep the arrivals; flat timing fails a
        group below its minimum
+   * - minimum budget of the correlator's ``ctl_*`` inputs
+     - unmet, 16.3 ps early at FF in functional mode and 16.5 ps in shift
+       mode (release-4)
+     - not traced; the budget stands on two earlier tops, and flat hold
+       passes at every pin
    * - utilization of the partitions
      - unmet, bank 59.6% and correlator 66.5% at the scan stage against
        56% and 62% +/- 2
      - the outlines were sized without scan flip-flops and are frozen
    * - detailed routing of the top
      - 293 router markers in the row west of the ingress (top-run3), now
-       0 after the route stage and after every routed change (release-3)
+       0 after the route stage and after every routed change (release-4)
      - sign-off's routing check found no short or open there
    * - clock transition at the partitions' clock pins
-     - up to 69.4 ps at bank 1 at SS in release-3; the views are now
-       measured from 15 to 75 ps
+     - 21.5 to 45.7 ps in release-4; the views are measured from 15 to
+       75 ps
      - the clock report fails a copy's clock port outside that range

@@ -2,10 +2,20 @@
 flycatcher-mus releases
 =======================
 
-Changes after 1.2, not yet released
-===================================
+Release 1.3
+===========
 
-These changes are on main and have not been through a release run.
+Release 1.3 is the engine as built by the release run, release-4, at commit
+314baf6, followed by ``make handoff`` on its build. Its build folder started
+empty at a6ff66c and kept every stage by the content of its inputs: the
+partitions were built at 83ce10f, whose partition inputs equal 314baf6's,
+and the top was built at 5e30269 and finished at 314baf6 ("Runs", sections
+Release run attempt (release-4) and Release run (release-4)). Every level
+ends in SIGNOFF PASS, and every own check passes but two: utilization, and
+one minimum input budget of the correlator.
+
+Changes from 1.2
+~~~~~~~~~~~~~~~~
 
 - RTL: the sequencer takes ``START`` on the pass state after the edge that
   accepted its write, so a ``START`` written while the result of subband 7
@@ -18,10 +28,68 @@ These changes are on main and have not been through a release run.
   the ``START`` edge, the copy's freeze, the ``STATUS`` lag, the copy after an
   AXI reset, ``CTRL`` and ``AVG_INIT`` read-back, read-after-write and the
   ready timing after a reset are stated.
+- Constraints: in shift mode the paths from the top's functional inputs are
+  false. The scan shift check holds those inputs at X through the shift.
 - Flow: minimum input budgets for the partitions, scan chains stitched again
   on the built clock tree, hold margins derived per stage, views measured at
-  a clock slew of 15 to 75 ps, and routed changes that run again past
-  DRT-1231 with the cell of the listed pin moved aside.
+  a clock slew of 15 to 75 ps, a clock buffer on long partition clock wires,
+  a routed change that delays the clock of any port register far ahead of
+  the mean (``eco_skew``), and routed changes that run again past DRT-1231
+  with the cell of the listed pin moved aside.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release figures (release-4)
+   :header-rows: 1
+
+   * - figure
+     - ``sig_bank``
+     - ``correlator``
+     - ``mus_top``
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup and hold slack, sign-off
+     - +21.6 ps, +5.4 ps
+     - +28.5 ps, +10.9 ps
+     - +24.4 / +5.2 ps, on the partitions' views
+   * - flat timing across both levels
+     - in the top's figure
+     - in the top's figure
+     - setup +21.6 ps, hold +4.2 ps at FF
+   * - power, workload
+     - 19.51 mW
+     - 13.90 mW
+     - 96.6 mW in all
+   * - static IR drop
+     - 0.21%
+     - 0.15%
+     - 1.84% (sign-off)
+   * - router markers
+     - 0
+     - 0
+     - 0
+   * - hold buffers
+     - 696
+     - 315
+     - 1,332; 4,431 in the design
+   * - utilization at the scan stage
+     - 59.6% (target 56%)
+     - 66.5% (target 62%)
+     - own area 18.0%
+
+Open items
+~~~~~~~~~~
+
+- Utilization at the scan stage misses its targets in both partitions,
+  because the frozen outlines were sized without scan flip-flops.
+- The correlator's ``ctl_*`` inputs arrive 16.3 ps before their minimum
+  input budget at FF in flat timing, and the cause is not traced. Flat hold
+  passes at every pin.
+- The top's DRC samples 125 of 624 windows, and the SRAM models are typical
+  only.
 
 Release 1.2
 ===========
