@@ -547,8 +547,9 @@ Checks skipped, sampled or unmet
    * - minimum budget of the correlator's ``ctl_*`` inputs
      - unmet, 16.3 ps early at FF in functional mode and 16.5 ps in shift
        mode (release-4)
-     - not traced; the budget stands on two earlier tops, and flat hold
-       passes at every pin
+     - the top's tree clocks the launching flip-flops early, and the top's
+       hold repair works to the views' hold requirement, not to the
+       minimum; flat hold passes at every pin
    * - utilization of the partitions
      - unmet, bank 59.6% and correlator 66.5% at the scan stage against
        56% and 62% +/- 2

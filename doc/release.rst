@@ -86,8 +86,9 @@ Open items
 - Utilization at the scan stage misses its targets in both partitions,
   because the frozen outlines were sized without scan flip-flops.
 - The correlator's ``ctl_*`` inputs arrive 16.3 ps before their minimum
-  input budget at FF in flat timing, and the cause is not traced. Flat hold
-  passes at every pin.
+  input budget at FF in flat timing, because the top's tree clocks their
+  launching flip-flops early and the top's hold repair does not work to the
+  minimum. Flat hold passes at every pin.
 - The top's DRC samples 125 of 624 windows, and the SRAM models are typical
   only.
 

@@ -39,9 +39,12 @@ own check but two. Both misses stand in [signoff/pending](signoff/pending):
   65 ps stands on the earliest arrival of two earlier tops less 10 ps, and
   dev-2 still had 11.1 ps to spare. Hold itself passes flat at every pin
   (+4.2 ps at FF), since the views carry each input's true hold requirement.
-  The cause is not traced: a top built without the clock buffer on the
-  correlator's clock wire still missed by 12.4 ps (runs/runs.rst, Release
-  run (release-4)).
+  The top's tree clocks the launching flip-flops (`corr_start_reg`,
+  `subband[0]_reg`) 20 ps earlier at FF than dev-2's tree did, and the clock
+  buffer on the correlator's clock wire clocks the correlator 10.8 ps later.
+  The top's hold repair works to the views' true hold requirement, not to
+  the minimum, so nothing adds the missing delay (runs/runs.rst, Release run
+  (release-4)).
 
 How release-4 was run: a clean clone with an empty build folder, whose
 stages are kept by the content of their inputs (runs/runs.rst, Release run
