@@ -34,6 +34,14 @@ set view_clock_slew {min 15 max 75}
 # Each port's arcs are measured again with the level's own OCV, and two
 # views are written: the late one with the late clock-to-output, the early
 # one with the early clock-to-output. Both carry the same input checks.
+#
+# An input's hold check is the later of the hold requirement measured inside
+# the level and its minimum input budget, since the level is signed off on
+# inputs that arrive no earlier than the budget after its reference
+# register's early clock. The top's hold repair and its sign-off on the views
+# then hold every budget. The check counts from the clock pin, against the
+# clock's late arrival there and the top's hold uncertainty, so the view asks
+# for somewhat more than the budget that flat timing reads.
 proc write_partition_view {level corner} {
   read_view_libraries $corner
   read_db build/$level/final.odb
@@ -121,8 +129,11 @@ proc measure_input_checks {kept} {
             set value [expr {$end - $start - ($required - $period)}]
             dict lappend checks [list $name setup_rising $edge] $value
           } else {
+            # the later of the measured requirement and the earliest arrival
+            # that the constraints' minimum input delay promises, so that
+            # the top's hold repair and its sign-off hold the budget
             set required [expr {$end - $slack}]
-            set value [expr {$required - ($end - $start)}]
+            set value [expr {max($required - ($end - $start), $start)}]
             dict lappend checks [list $name hold_rising $edge] $value
           }
         }
