@@ -292,10 +292,11 @@ writes accepted in the next 16 ``clk`` cycles race with its start, and either
 outcome is correct. Each later subband uses every write accepted up to and
 including the edge at which the previous result is accepted; ``csi_ready`` and
 ``fb_ready`` are low in the cycle after that edge. Before a subband starts,
-the ingress queue is drained into the macros, with ``csi_ready`` and
-``fb_ready`` low, so a subband can start up to 64 cycles after the previous
-result has been accepted, because a CSI write holds its bank for 16 cycles
-and up to four writes can wait for one bank.
+the ingress queue is drained into the macros, so ``csi_ready`` and
+``fb_ready`` stay low, and the subband waits to start, for up to 74 cycles
+after the edge at which the previous result is accepted: a CSI write holds its
+bank for 16 cycles, and the write that the bank has just started and four
+more can wait for one bank, at most four of them CSI writes.
 
 The reported metric of a layer is the metric with which its user was picked:
 the base metric for layer 0, base plus running derate for later layers.

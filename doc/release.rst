@@ -24,7 +24,7 @@ Changes from 1.2
   values while they are in reset, so the first CSI or feedback write after
   both resets uses the reset ``AVG_INIT`` and ``PF_SHIFT`` (review rows DR-31
   and DR-32).
-- Interface: ``PREP`` lasts at most 64 cycles (it was given as about 40), and
+- Interface: ``PREP`` lasts at most 74 cycles (it was given as about 40), and
   the ``START`` edge, the copy's freeze, the ``STATUS`` lag, the copy after an
   AXI reset, ``CTRL`` and ``AVG_INIT`` read-back, read-after-write and the
   ready timing after a reset are stated.

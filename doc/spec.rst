@@ -366,9 +366,10 @@ result only after its own writes have been taken cannot deadlock the engine.
 accepted, or after the core takes ``START`` for subband 0. It closes the
 ingress, drains the queue into the banks, and sends ``ctl_setup`` once every
 bank has reported its last write done. A subband therefore uses each accepted
-write whole or not at all. ``PREP`` lasts at most 64 cycles, because a CSI
-write holds its bank for 16 cycles while the bank forms the norm, and up to
-four writes can wait for one bank.
+write whole or not at all. ``PREP`` lasts at most 74 cycles, because a CSI
+write holds its bank for 16 cycles while the bank forms the norm, and the
+write that the bank has just started and four more can wait for one bank, at
+most four of them CSI writes.
 
 Floorplan
 =========
@@ -909,7 +910,7 @@ Pass time
 ---------
 
 A pass takes about ``8 x (P + S + 7 x (128 x 16/LANES + T))`` cycles. ``P`` is
-the ``PREP`` drain, 0 without write traffic and at most 64. ``S`` is the
+the ``PREP`` drain, 0 without write traffic and at most 74. ``S`` is the
 setup time from ``ctl_setup`` to the first member's data at the correlator,
 about 55 cycles. ``T`` is the tail of a layer from the last request to the
 next member's data, about 45 cycles. ``res_ready`` is taken as high.
@@ -919,7 +920,7 @@ next member's data, about 45 cycles. ``res_ready`` is taken as high.
 
    * - lanes
      - cycles, no writes
-     - cycles, ``P`` = 64
+     - cycles, ``P`` = 74
      - margin
    * - 4
      - over 28,672 (the correlation alone)
@@ -927,12 +928,12 @@ next member's data, about 45 cycles. ``res_ready`` is taken as high.
      - none
    * - 8
      - 17,296
-     - 17,808
-     - 2,192 (11%)
+     - 17,888
+     - 2,112 (11%)
    * - 16
      - 10,128
-     - 10,640
-     - 9,360 (47%)
+     - 10,720
+     - 9,280 (46%)
 
 The measured figure is ``pass_cycles`` of the workload run, 16,987 cycles.
 
