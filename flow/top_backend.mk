@@ -1,5 +1,6 @@
 # Top back end: scan, clock tree, routing, fill, GDS and hand-off views, on
-# the partitions' views. Its runs keep 12 threads, so that they repeat exactly.
+# the partitions' views, which every stage that times the top reads. Its runs
+# keep 12 threads, so that they repeat exactly.
 TOP_THREADS := 12
 TOP_LIB := $(FLOW_LIB) flow/lib/backend.tcl flow/lib/names.tcl flow/mus_top/setup.tcl flow/mus_top/mus_top.sdc
 TOP_VIEWS := $(foreach level,$(PARTITIONS),$(foreach corner,slow typical fast,build/$(level)/$(level)_$(corner).lib \
@@ -12,10 +13,10 @@ run_top = $(call run_openroad,mus_top,flow/mus_top/$(1).tcl,$(2),NUM_CORES=$(TOP
 build/mus_top/scan.odb: $(call hash,build/mus_top/place.odb flow/mus_top/scan.tcl flow/lib/scan.tcl $(TOP_LIB) $(TOP_VIEWS))
 	$(call run_top,scan,scan)
 
-build/mus_top/cts.odb: $(call hash,build/mus_top/scan.odb flow/mus_top/cts.tcl $(TOP_LIB))
+build/mus_top/cts.odb: $(call hash,build/mus_top/scan.odb flow/mus_top/cts.tcl $(TOP_LIB) $(TOP_VIEWS))
 	$(call run_top,cts,cts)
 
-build/mus_top/grt.odb: $(call hash,build/mus_top/cts.odb flow/mus_top/grt.tcl $(TOP_LIB))
+build/mus_top/grt.odb: $(call hash,build/mus_top/cts.odb flow/mus_top/grt.tcl $(TOP_LIB) $(TOP_VIEWS))
 	$(call run_top,grt,grt)
 
 build/mus_top/hold_fast.odb: $(call hash,build/mus_top/grt.odb flow/mus_top/hold.tcl $(TOP_LIB) $(TOP_VIEWS))
@@ -24,7 +25,7 @@ build/mus_top/hold_fast.odb: $(call hash,build/mus_top/grt.odb flow/mus_top/hold
 build/mus_top/hold.odb: $(call hash,build/mus_top/hold_fast.odb flow/mus_top/hold.tcl $(TOP_LIB) $(TOP_VIEWS))
 	$(call run_top,hold,hold_slow,CORNER=slow)
 
-build/mus_top/route.odb: $(call hash,build/mus_top/hold.odb flow/mus_top/route.tcl flow/lib/route.tcl $(TOP_LIB))
+build/mus_top/route.odb: $(call hash,build/mus_top/hold.odb flow/mus_top/route.tcl flow/lib/route.tcl $(TOP_LIB) $(TOP_VIEWS))
 	$(call run_top,route,route)
 
 # hold on the routed top, on its extracted parasitics
@@ -51,7 +52,8 @@ build/mus_top/eco_skew.odb: $(call hash,build/mus_top/eco_ports.odb flow/mus_top
 	$(call run_openroad,mus_top,flow/mus_top/eco_skew_extract.tcl,eco_skew_extract,NUM_CORES=$(TOP_THREADS))
 	$(call run_change,mus_top,eco_skew,$(call run_top,eco_skew,eco_skew))
 
-build/mus_top/final.odb: $(call hash,build/mus_top/eco_skew.odb flow/mus_top/finish.tcl flow/lib/route.tcl $(TOP_LIB))
+build/mus_top/final.odb: $(call hash,build/mus_top/eco_skew.odb flow/mus_top/finish.tcl flow/lib/route.tcl $(TOP_LIB) \
+  $(TOP_VIEWS))
 	$(call run_top,finish,finish)
 
 build/mus_top/final.def build/mus_top/final.v build/mus_top/final.sdc: build/mus_top/final.odb ;
