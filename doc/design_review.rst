@@ -11,7 +11,8 @@ runs, and DR-23 and DR-24 when its flat timing was traced. DR-25 to DR-30
 were found when the partitions' minimum input budgets were tried against each
 bank context, both modes, the reset, scan shift, the corners and a rebuilt
 top, before they were adopted. DR-31 and DR-32 are defects of release 1.2
-found at the ``START`` and reset crossings. Each fix stands in "flycatcher-mus specification", "flycatcher-mus
+found at the ``START`` and reset crossings, and DR-33 is the minimum budget
+that release 1.3's top missed. Each fix stands in "flycatcher-mus specification", "flycatcher-mus
 interface" or "flycatcher-mus integration notes".
 
 .. list-table:: Review findings
@@ -307,7 +308,8 @@ interface" or "flycatcher-mus integration notes".
      - serious
      - Flat timing fails a group whose earliest arrival falls below its
        minimum in any context, mode or corner, and the hold-buffer count
-       gives the top's buffers at partition inputs.
+       gives the top's buffers at partition inputs. The views now carry each
+       minimum as a floor of the input's hold check (DR-33).
      - flat timing's minimum-budget table (dev-2's final top: least spare
        8.9 ps at FF) and the fault
        tests/faults/flat_timing_budget_raised.patch, which fails it there,
@@ -370,3 +372,17 @@ interface" or "flycatcher-mus integration notes".
        reset, behind the gate that freezes it during a pass.
      - runs ``both_resets`` (power-up and mid-run, every release skew from 0
        to 4 cycles) and ``axi_reset``
+   * - DR-33
+     - The top's hold repair worked to the partitions' measured hold
+       requirement, which lay well below the minimum input budget, so a
+       rebuilt top whose tree clocked ``corr_start_reg`` 20 ps earlier left
+       the correlator's ``ctl_*`` inputs 16.3 ps inside their minimum of
+       65 ps at FF while flat hold passed.
+     - serious
+     - Each input's hold check in the partitions' views is the later of the
+       measured requirement and the arrival that the input's minimum
+       promises, so every top hold stage and the top's sign-off on the views
+       hold every minimum, in every input group of both partitions.
+     - flat timing's minimum-budget table (release-5: least spare 30.7 ps,
+       ``ctl_*`` 67.0 ps) and the fault
+       tests/faults/flat_timing_budget_raised.patch, which fails it

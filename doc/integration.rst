@@ -28,7 +28,7 @@ mean clock arrival at the AXI registers moves slack between the AXI ports'
 setup and hold. The window within which ``d`` may lie at each corner is
 derived in "flycatcher-mus specification", section Forwarded AXI clock. The
 figures below come from scripts/clock_report.tcl on the final netlists with
-extracted parasitics (release-4). Arrivals count from 0 at the ``clk`` port.
+extracted parasitics (release-5). Arrivals count from 0 at the ``clk`` port.
 
 .. list-table:: Clock figures
    :header-rows: 1
@@ -38,25 +38,25 @@ extracted parasitics (release-4). Arrivals count from 0 at the ``clk`` port.
      - TT
      - FF
    * - ``clk`` at the top's registers, mean and skew
-     - 392.3 ps, from 104.6 to 411.3 ps
-     - 297.9 ps, from 76.9 to 324.1 ps
-     - 249.7 ps, from 63.2 to 281.8 ps
+     - 392.8 ps, from 107.6 to 409.7 ps
+     - 296.9 ps, from 77.2 to 320.6 ps
+     - 248.3 ps, from 62.6 to 277.4 ps
    * - ``axi_clk_out`` at its pin
-     - 480.4 ps
-     - 337.9 ps
-     - 259.8 ps
+     - 479.6 ps
+     - 334.5 ps
+     - 256.3 ps
    * - AXI registers, mean and skew
-     - 453.3 ps, skew 19.8 ps
-     - 319.1 ps, skew 16.5 ps
-     - 246.7 ps, skew 14.8 ps
+     - 441.9 ps, skew 16.7 ps
+     - 308.8 ps, skew 12.9 ps
+     - 238.2 ps, skew 11.3 ps
    * - difference ``d``
-     - +27.1 ps
-     - +18.7 ps
-     - +13.1 ps
+     - +37.7 ps
+     - +25.7 ps
+     - +18.1 ps
    * - window on ``d``
-     - -21.9 to +136.7 ps
-     - -7.3 to +87.2 ps
-     - -0.3 to +58.3 ps
+     - -4.7 to +137.1 ps
+     - +5.0 to +87.2 ps
+     - +7.5 to +58.6 ps
 
 Resets
 ======
@@ -190,7 +190,9 @@ output's minimum is 0. The top must keep each input group's earliest arrival,
 on either edge and in every context, mode and corner, at or after its
 minimum, counted from the early clock of the partition's reference register.
 Flat timing reads it at the first cells inside each copy and fails a group
-below its minimum.
+below its minimum. The partitions' timing views carry each minimum as a
+floor of the input's hold check (section Timing views), so a top that meets
+hold on the views meets every minimum.
 
 .. list-table:: ``sig_bank`` port groups
    :header-rows: 1
@@ -337,7 +339,8 @@ arc, and a data input's driving cell sets the input's slew whatever
      - table of the input's transition
      - the same table
    * - input hold check
-     - input slew of 5, 20, 50, 100, 200 and 400 ps; clock port at 75 ps
+     - input slew of 5, 20, 50, 100, 200 and 400 ps; clock port at 75 ps;
+       at least the arrival that the input's minimum promises
      - table of the input's transition
      - the same table
    * - clock to output
@@ -346,12 +349,24 @@ arc, and a data input's driving cell sets the input's slew whatever
      - late arrival
      - early arrival
 
+An input's hold check is the later of the requirement measured inside the
+level and the arrival that the input's minimum input delay promises, the
+minimum after the reference register's early clock, measured in the same
+session. The level is signed off on inputs that arrive no earlier than that,
+so the top's hold repair and the top's sign-off on the views keep every
+minimum in every placed context. The top's timer sets the check against the
+clock's late arrival at the partition's clock pin and adds its own 10 ps of
+hold uncertainty, so at the top a view asks 25 to 35 ps more than the
+minimum that flat timing reads (release-5), and its hold slack through an
+input pin lies that much below the flat figure (section Views against flat
+timing).
+
 The views are measured across the range that the top's tree gives, with
 the clock port at 15 ps on early clock paths and 75 ps on late ones, and
 each view holds over that range. The top's tree puts a clock buffer midway
-along a partition's clock wire over 50 um long, and reaches the five copies'
-clock pins at 21.5 to 45.7 ps of transition over the three corners
-(release-4). The clock report reads each copy's clock port at every corner
+along a partition's clock wire over 40 um long, and reaches the five copies'
+clock pins at 23.2 to 50.0 ps of transition over the three corners
+(release-5). The clock report reads each copy's clock port at every corner
 and fails one outside the range.
 
 The tables of a clock-to-output arc are indexed by the whole net's
@@ -393,7 +408,9 @@ Flat timing compares the slack that the top reads on the partitions' views
 with the flat slack at the partition pins of each port group, in both modes
 at SS and FF. The table gives the view's slack less the flat slack in ps,
 setup and hold, the largest over the copies. A positive figure means that the
-view is optimistic.
+view is optimistic. The hold figures of the partitions' input groups lie far
+below 0, because there the view checks the group's minimum and flat timing
+the true hold requirement.
 
 .. include:: generated/correlation.rst
 
@@ -496,15 +513,15 @@ all.
    * - ``correlator``
      - 13.90 mW
      - 0.15%
-     - release-4
+     - release-5
    * - ``sig_bank``
      - 19.51 mW
      - 0.21%
-     - release-4
+     - release-5
    * - ``mus_top``
-     - 96.6 mW with the partitions, 91.9 mW of them
+     - 96.7 mW with the partitions, 91.9 mW of them
      - 1.84% (sign-off); 1.56% VDD and 1.48% VSS (scripts/ir_top.tcl)
-     - release-4
+     - release-5
 
 Checks skipped, sampled or unmet
 ================================
@@ -516,7 +533,7 @@ Checks skipped, sampled or unmet
      - state
      - reason
    * - DRC of the top
-     - sampled, 125 of 624 windows (release-4)
+     - sampled, 125 of 624 windows (release-5)
      - the sign-off deck samples windows at the top
    * - SRAM timing
      - estimated
@@ -542,23 +559,18 @@ Checks skipped, sampled or unmet
    * - port budget minimums
      - each partition input group's minimum stands on the top's earliest
        arrival in dev-1, less the movement of a top rebuild
-     - a top built otherwise must keep the arrivals; flat timing fails a
-       group below its minimum
-   * - minimum budget of the correlator's ``ctl_*`` inputs
-     - unmet, 16.3 ps early at FF in functional mode and 16.5 ps in shift
-       mode (release-4)
-     - the top's tree clocks the launching flip-flops early, and the top's
-       hold repair works to the views' hold requirement, not to the
-       minimum; flat hold passes at every pin
+     - the views carry each minimum as a floor of the input's hold check,
+       so the top's hold repair keeps it; flat timing fails a group below
+       its minimum (least spare 30.7 ps in release-5)
    * - utilization of the partitions
      - unmet, bank 59.6% and correlator 66.5% at the scan stage against
        56% and 62% +/- 2
      - the outlines were sized without scan flip-flops and are frozen
    * - detailed routing of the top
      - 293 router markers in the row west of the ingress (top-run3), now
-       0 after the route stage and after every routed change (release-4)
+       0 after the route stage and after every routed change (release-5)
      - sign-off's routing check found no short or open there
    * - clock transition at the partitions' clock pins
-     - 21.5 to 45.7 ps in release-4; the views are measured from 15 to
+     - 23.2 to 50.0 ps in release-5; the views are measured from 15 to
        75 ps
      - the clock report fails a copy's clock port outside that range

@@ -2,6 +2,83 @@
 flycatcher-mus releases
 =======================
 
+Release 1.4
+===========
+
+Release 1.4 is the engine as built by the release run, release-5: ``make
+signoff`` at commit 5178b8f in a clean clone on a copy of release-4's build
+folder, which keeps every stage by the content of its inputs, followed by
+``make handoff`` and ``make pictures`` at 2c1019b, where ``make`` rebuilt no
+stage ("Runs", section Release run (release-5)). The RTL and the partitions'
+layouts are those of release 1.3; the partitions' timing views and the whole
+top were built again. Every level ends in SIGNOFF PASS, and every own check
+passes but one: utilization misses its target in both partitions.
+
+Changes from 1.3
+~~~~~~~~~~~~~~~~
+
+- Partition views: each input's hold check is the later of the requirement
+  measured inside the level and the arrival that its minimum input budget
+  promises, so the top's hold repair and the top's sign-off on the views
+  hold every minimum (review row DR-33). Flat timing finds every partition
+  input group at least 30.7 ps after its minimum, and the correlator's
+  ``ctl_*`` inputs 67.0 ps after theirs, where release 1.3 had them 16.3 ps
+  before it.
+- Flow: the top's tree, global route, route and finish stages name the
+  partitions' views among their inputs, since each reads them.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release figures (release-5)
+   :header-rows: 1
+
+   * - figure
+     - ``sig_bank``
+     - ``correlator``
+     - ``mus_top``
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup and hold slack, sign-off
+     - +21.6 ps, +5.4 ps
+     - +28.5 ps, +10.9 ps
+     - +24.0 / +4.0 ps, on the partitions' views
+   * - flat timing across both levels
+     - in the top's figure
+     - in the top's figure
+     - setup +21.6 ps, hold +5.4 ps at FF; every minimum budget met, by
+       30.7 ps at the least
+   * - power, workload
+     - 19.51 mW
+     - 13.90 mW
+     - 96.7 mW in all
+   * - static IR drop
+     - 0.21%
+     - 0.15%
+     - 1.84% (sign-off)
+   * - router markers
+     - 0
+     - 0
+     - 0
+   * - hold buffers
+     - 696
+     - 315
+     - 1,575; 4,674 in the design
+   * - utilization at the scan stage
+     - 59.6% (target 56%)
+     - 66.5% (target 62%)
+     - own area 18.2%
+
+Open items
+~~~~~~~~~~
+
+- Utilization at the scan stage misses its targets in both partitions,
+  because the frozen outlines were sized without scan flip-flops.
+- The top's DRC samples 125 of 624 windows, and the SRAM models are typical
+  only.
+
 Release 1.3
 ===========
 

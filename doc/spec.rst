@@ -1143,9 +1143,11 @@ rests on the top's choice of reference register, so their minimum stays 0.
 for hold, and lies between SS and FF. Flat timing fails a group whose
 earliest arrival in any context, mode or corner falls below its minimum
 ("flycatcher-mus integration notes", section Port budgets). A minimum
-changes no setup check, and the partitions' timing views carry each input's
-true hold requirement whatever its minimum, so the top's hold repair and
-flat timing still judge hold at every pin.
+changes no setup check. Each input's hold check in the partitions' timing
+views is the later of its true hold requirement and the arrival that its
+minimum promises, so the top's hold repair and the top's sign-off on the
+views hold every minimum, and flat timing judges both the minimums and hold
+at every pin.
 
 The mean clock arrival is that of the level's own registers, with the
 partitions counted as blocks, and a budget counts from the register whose

@@ -13,19 +13,19 @@ correlator,synth_cells,27104
 correlator,timed_endpoints,11108
 correlator,wire_length_um,104598
 mus_top,bench_pass_cycles,16987
-mus_top,cell_area_um2,2687.01
+mus_top,cell_area_um2,2712.27
 mus_top,core_area_um2,58923.3
 mus_top,die_area_um2,60491.4
 mus_top,excepted_endpoints,474
 mus_top,exceptions,7
-mus_top,hold_slack_ns,0.005249
+mus_top,hold_slack_ns,0.003999
 mus_top,max_delays_ns,3
 mus_top,period_ns,1
-mus_top,power_mw,96.6455
-mus_top,setup_slack_ns,0.024396
+mus_top,power_mw,96.7019
+mus_top,setup_slack_ns,0.024018
 mus_top,synth_cells,11416
 mus_top,timed_endpoints,21255
-mus_top,wire_length_um,281441
+mus_top,wire_length_um,282450
 sig_bank,bench_pass_cycles,16987
 sig_bank,cell_area_um2,1913.51
 sig_bank,core_area_um2,8942.79

@@ -22,39 +22,32 @@ interface [doc/interface.rst](doc/interface.rst), the review table
 ## Status
 
 **flycatcher-mus, with the two mends of release 1.2's defects, is signed off
-by the sign-off command at every level. Two of the project's own checks miss:
-utilization, and one minimum input budget of the correlator.** The release
-run (release-4, at commit 314baf6, recorded in runs/signoff.csv and
-runs/runs.rst) gives SIGNOFF PASS for `sig_bank`, `correlator` and
-`mus_top`, 0 router markers in every level's final database, and passes every
-own check but two. Both misses stand in [signoff/pending](signoff/pending):
+by the sign-off command at every level, and every own check passes but one,
+utilization.** The release run (release-5, `make signoff` at commit 5178b8f,
+recorded in runs/signoff.csv and runs/runs.rst) gives SIGNOFF PASS for
+`sig_bank`, `correlator` and `mus_top` and 0 router markers in every level's
+final database. Flat timing passes every slack, correlation and
+minimum-budget table: every partition input group arrives at least 30.7 ps
+after its minimum in every placed context, mode and corner. The one miss
+stands in [signoff/pending](signoff/pending):
 
 - Utilization, judged on the legalized scan stage, is 59.6% for the bank and
   66.5% for the correlator against 56% and 62% (+/- 2). The outlines were
   frozen at RTL freeze from the synthesized area without scan flip-flops,
   and three attempts to lower the cell area from synthesis missed
   (runs/runs.rst, Utilization attempts).
-- Flat timing finds the correlator's `ctl_*` inputs arriving 16.3 ps before
-  their minimum input budget at FF (16.5 ps in shift mode). The budget of
-  65 ps stands on the earliest arrival of two earlier tops less 10 ps, and
-  dev-2 still had 11.1 ps to spare. Hold itself passes flat at every pin
-  (+4.2 ps at FF), since the views carry each input's true hold requirement.
-  The top's tree clocks the launching flip-flops (`corr_start_reg`,
-  `subband[0]_reg`) 20 ps earlier at FF than dev-2's tree did, and the clock
-  buffer on the correlator's clock wire clocks the correlator 10.8 ps later.
-  The top's hold repair works to the views' true hold requirement, not to
-  the minimum, so nothing adds the missing delay (runs/runs.rst, Release run
-  (release-4)).
 
-How release-4 was run: a clean clone with an empty build folder, whose
-stages are kept by the content of their inputs (runs/runs.rst, Release run
-attempt (release-4) and Release run (release-4)). The partitions were built
-and signed off at 83ce10f and signed off again at 5e30269 with the same
-figures; their inputs are the same at 314baf6. The top was built by `make
-signoff` at 5e30269, and its routed database took the port-skew change
-(`eco_skew`) and everything after it at 314baf6. Every stage in that build
-has 314baf6's inputs, and the top's sign-off run and the own checks ran
-there. `make handoff` and `make pictures` then ran on that build.
+How release-5 was run: a clean clone on a copy of release-4's build folder,
+which started empty at a6ff66c and keeps each stage by the content of its
+inputs (runs/runs.rst, Release run (release-5)). The partitions' layouts were built at 83ce10f,
+whose partition inputs equal 5178b8f's. At 5178b8f their timing views carry
+each input's minimum budget as a floor of its hold check, so `make signoff`
+wrote the views again, built the top from its placement to its views and
+ran all three sign-off runs and the own checks. The commits after 5178b8f
+change no stage's inputs: at 2c1019b `make` rebuilt nothing, and `make
+handoff` and `make pictures` ran there. No engineering change on an earlier
+database is part of this release, so no change script or patch stands
+outside the build.
 
 What stands:
 
@@ -77,39 +70,46 @@ What stands:
 - The partitions' timing views are measured port by port with each level's
   own on-chip variation, as a late and an early view per corner, with the
   clock port from 15 to 75 ps. The top's tree reaches the five clock ports
-  at 21.5 to 45.7 ps.
-- Flat timing across both levels passes every slack and correlation table in
-  both modes at SS and FF, with the top's hand-off constraints of each mode
-  and corner.
-- The whole design holds 4,431 hold buffers (the bank counted four times),
+  at 23.2 to 50.0 ps.
+- Each input's hold check in a partition view is the later of its true hold
+  requirement and the arrival that its group's minimum input budget
+  promises, so the top's hold repair and the top's sign-off on the views
+  hold every minimum. At the top a view asks 25 to 35 ps more than the
+  minimum that flat timing reads, since the top's timer sets the check
+  against the clock's late arrival at the partition's pin and adds its
+  10 ps of hold uncertainty.
+- Flat timing across both levels passes every slack, correlation and
+  minimum-budget table in both modes at SS and FF, with the top's hand-off
+  constraints of each mode and corner. The correlator's `ctl_*` inputs
+  arrive 67.0 ps after their minimum of 65 ps at the least.
+- The whole design holds 4,674 hold buffers (the bank counted four times),
   against release-3's 9,200.
 - Not checked in full: the top's DRC samples 125 of 624 windows; the SRAM
   models are typical only, so slack through a macro is an estimate; the
   sign-off command times the top on the partitions' views, and flat timing
   is the project's own check.
-- No engineering change was made on release-3's database: the mended RTL was
-  laid out anew, so no change script or patch of that kind exists.
 
 ## Targets and results
 
 Figures at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup
 uncertainty unless stated. Slack that includes a fakeram arc is an estimate,
 since the macros have a typical view only. Every figure comes from run
-release-4 (commit 314baf6) unless the row names another.
+release-5 (`make signoff` at commit 5178b8f) unless the row names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup and hold, both modes, SS and FF | 1.0 GHz, slack >= 0 | sign-off: correlator +28.5 / +10.9 ps, sig_bank +21.6 / +5.4 ps, mus_top +24.4 / +5.2 ps on views; flat across both levels: setup +21.6 ps, hold +4.2 ps at FF | release-4 |
-| pass over 128 users, 8 subbands, 8 layers | 20,000 cycles | 16,987 cycles | release-4 (bench) |
-| read latency, every bank | 8 cycles, identical | 8 cycles at each of the four banks on the final netlists | release-4 |
-| utilization at the scan stage | bank 56%, correlator 62% (+/- 2) | 59.6%, 66.5% (placement 56.9%, 62.1%; final 61.3%, 68.2%) | release-4 |
-| SLVT share | at most 32% | bank 7.2%, correlator 22.8%, top 6.7% | release-4 |
-| scan chains | within a level, at most 300 flops | bank 10, correlator 12, top 16 chains; 68 in all, 230 to 266 flops | release-4 |
-| die outline | aspect at most 1.3; die area goals | 254.016 x 238.14 um (aspect 1.07); 60,491 / 9,359.3 / 6,017.6 um2 | release-4 |
-| static IR drop | partitions 1%, top share 2% | correlator 0.15%, bank 0.21%; top 1.84% (sign-off), 1.56% / 1.48% (own) | release-4 |
-| router markers | 0 at every level | 0 at every level | release-4 |
-| power, workload | | 96.6 mW, of which the partitions 91.9 mW | release-4 |
-| testbench, coverage, mutants | BENCH PASS, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage and mutant bars met at every level | release-4 |
+| core clock, setup and hold, both modes, SS and FF | 1.0 GHz, slack >= 0 | sign-off: correlator +28.5 / +10.9 ps, sig_bank +21.6 / +5.4 ps, mus_top +24.0 / +4.0 ps on views; flat across both levels: setup +21.6 ps, hold +5.4 ps at FF | release-5 |
+| minimum input budgets, every partition input group | arrival at or after the minimum in every context, mode and corner | at least 30.7 ps after it (`u_bank1` scan, shift mode, FF); correlator `ctl_*` 67.0 ps | release-5 |
+| pass over 128 users, 8 subbands, 8 layers | 20,000 cycles | 16,987 cycles | release-5 (bench) |
+| read latency, every bank | 8 cycles, identical | 8 cycles at each of the four banks on the final netlists | release-5 |
+| utilization at the scan stage | bank 56%, correlator 62% (+/- 2) | 59.6%, 66.5% (placement 56.9%, 62.1%; final 61.3%, 68.2%) | release-5 |
+| SLVT share | at most 32% | bank 7.2%, correlator 22.8%, top 6.5% | release-5 |
+| scan chains | within a level, at most 300 flops | bank 10, correlator 12, top 16 chains; 68 in all, 230 to 266 flops | release-5 |
+| die outline | aspect at most 1.3; die area goals | 254.016 x 238.14 um (aspect 1.07); 60,491 / 9,359.3 / 6,017.6 um2 | release-5 |
+| static IR drop | partitions 1%, top share 2% | correlator 0.15%, bank 0.21%; top 1.84% (sign-off), 1.56% / 1.48% (own) | release-5 |
+| router markers | 0 at every level | 0 at every level | release-5 |
+| power, workload | | 96.7 mW, of which the partitions 91.9 mW | release-5 |
+| testbench, coverage, mutants | BENCH PASS, 90% of lines and branches, 26 of 30 and 14 of 20 mutants | 12 runs pass; coverage and mutant bars met at every level | release-5 |
 
 ## Use
 
