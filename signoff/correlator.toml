@@ -49,6 +49,17 @@ input_pct = [0.0, 60.0]
 name = "test_mode"
 input_pct = [0.0, 60.0]
 
+# Parallel signatures of unequal norms at the top's ports, each pair excluded
+# by the exact test P = Nc Nm alone, with the top around the correlator as in
+# the design's own bench
+[[extra_bench]]
+top = "parallel_tb"
+files = ["rtl/mus_top.sv", "rtl/top_*.sv", "rtl/mus_clock_wrapper.sv", "rtl/mus_sync.sv", "rtl/mus_reset_sync.sv",
+         "rtl/sig_bank.sv", "rtl/bank_*.sv", "rtl/mus_sram_*.sv",
+         "model/mus_model_pkg.sv", "tb/mus_bench_pkg.sv", "tests/parallel_tb.sv"]
+inc = ["tests"]
+plusargs = [""]
+
 # the banks' macros, which the top's bench simulates around the correlator
 [[macro]]
 name = "fakeram_256x128"

@@ -12,6 +12,15 @@ synth = "build/mus_top/synth.v"
 odb = "build/mus_top/final.odb"
 gds = "build/mus_top/final.gds"
 
+# Parallel signatures of unequal norms, each pair excluded by the exact test
+# P = Nc Nm alone. The design's bench has parallel pairs of equal norms, and
+# one of unequal norms that the logarithms exclude as well.
+[[extra_bench]]
+top = "parallel_tb"
+files = ["model/mus_model_pkg.sv", "tb/mus_bench_pkg.sv", "tests/parallel_tb.sv"]
+inc = ["tests"]
+plusargs = [""]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
