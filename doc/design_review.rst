@@ -168,7 +168,8 @@ interface" or "flycatcher-mus integration notes".
        ``P = Nc Nm`` excludes parallel signatures that the logarithms miss
        by a step, and pairs with a true rho^2 below 0.98 are never excluded.
      - ``scripts/check_log_accuracy.py`` against floating point, run
-       ``corners``
+       ``corners``, and tests/parallel_tb.sv with parallel signatures of
+       unequal norms that the exact test alone excludes
    * - DR-15
      - A ``START`` written while only the core was in reset was accepted and
        then lost.

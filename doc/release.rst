@@ -2,6 +2,15 @@
 flycatcher-mus releases
 =======================
 
+Since release 1.4
+=================
+
+- Verification: tests/parallel_tb.sv, a bench of parallel signatures of
+  unequal norms that only the exact test ``P = Nc Nm`` excludes, run by the
+  coverage and mutant checks of ``mus_top`` and the correlator beside the
+  design's bench ("Runs", section Parallel signatures of unequal norms
+  (parallel-1)). No RTL, constraint or flow file changed.
+
 Release 1.4
 ===========
 

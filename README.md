@@ -57,6 +57,18 @@ What stands:
   six mutants survive that no port shows (runs/runs.rst). A functional run
   fails if `scan_en` or `test_mode` rises, and the four-state simulation
   holds `scan_out` at 0 on the RTL.
+- A second bench, tests/parallel_tb.sv, writes parallel signatures of
+  unequal norms that only the exact test `P = Nc Nm` excludes and compares
+  every result with the reference model. The sign-off configurations of
+  `mus_top` and the correlator name it as an extra bench, run by their
+  coverage and mutant checks in `make ci` (not counted at a release, and not
+  simulated on the netlists). It passes there at 6f67fb3 and fails with
+  tests/faults/parallel_sum_or.patch, a one-line fault of the parallel test
+  that the design's bench does not show (runs/runs.rst, Parallel signatures
+  of unequal norms (parallel-1)). It was added after release-5, whose
+  sign-off runs read the configurations without it; no sign-off run of the
+  whole flow has read them since, and the rest of a sign-off run does not
+  read the extra bench.
 - Release 1.2's two defects at the `START` and reset crossings are mended
   (e4c4e13): a `START` written while the result of subband 7 waits no longer
   starts a pass when that result is accepted 1 to 3 cycles later, and the
